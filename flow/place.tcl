@@ -149,6 +149,54 @@ set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:*
 set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
 set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 4
+
+# Find the flops that take a port's data or drive an output through at most one buffer
+proc port_flops {} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [string match scan_* [$bterm getName]] || [lsearch $::clock_ports [$bterm getName]] >= 0} {
+      continue
+    }
+    set nets [list $net]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    foreach candidate $nets {
+      foreach iterm [$candidate getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {D QN}} {
+          lappend found [list $inst $bterm]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Hold the port registers beside their pins while the rest settles, so that
+# the port budgets go to the wire inside the block and not to the pin leg
+set port_registers {}
+foreach entry [port_flops] {
+  lassign $entry inst bterm
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend port_registers $inst
+}
+puts "place: [llength $port_registers] port registers held beside their pins"
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
 # Buffer long and heavy nets, the scan enable among them
@@ -156,6 +204,12 @@ estimate_parasitics -placement
 repair_design
 set scan_enable [$block findNet $scan_enable_port]
 puts "place: $scan_enable_port drives [llength [$scan_enable getITerms]] pins after repair"
+
+# Repair the worst setup paths before legalizing
+repair_timing -setup -repair_tns $place_repair_tns
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # Legalize
 detailed_placement

@@ -68,6 +68,8 @@ set scan_enable_port  scan_en
 set layout_dont_use {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set place_density   0.68
 set place_seed      1
+set place_repair_tns 20
+set clock_ports     {clk ring_clk}
 
 # Report
 set report_paths    10
