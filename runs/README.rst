@@ -41,3 +41,14 @@ unless the stage says otherwise. Area is the placed cell area without fill.
      - not routed
      - 258,785
      - 72.8%
+   * - `place-l4-ports <place-l4-ports.rst>`_
+     - 4909edf
+     - 4
+     - placement
+     - -27.9
+     - -0.68
+     - -9.2
+     - not routed
+     - not routed
+     - 264,275
+     - 75.1%

@@ -10,14 +10,14 @@ the partition at every node of the tree and reports the decisions. It is one
 flat ASAP7 block with 15 SRAM macros, targeted at 1.45 GHz at the slow corner
 under a ten-year ageing grade.
 
-![placed layout](runs/img/trial-place-l4.png)
+![placed layout](runs/img/place-l4-ports.png)
 
 ## Status
 
 The design is **not signed off**. The RTL, testbench, constraints and the
 flow through placement exist; clock tree, routing and the full sign-off run
 come next. The block is about twice its planned size, setup misses by
-143 ps after placement, and the RTL is read differently by Yosys (which the
+27.9 ps after placement, and the RTL is read differently by Yosys (which the
 sign-off's mutation check uses) than by Verilator, which is the first item
 to close. See [Targets and results](#targets-and-results) and
 `signoff/pending` for what is open.
@@ -26,15 +26,15 @@ to close. See [Targets and results](#targets-and-results) and
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.689 ns, grade derates, after placement | WNS >= 0 | -143.2 ps, TNS -161.0 ns (open) | ci-l4, 3de8aea |
+| Setup at SS, 0.689 ns, grade derates, after placement | WNS >= 0 | -27.9 ps, TNS -0.68 ns (open) | place-l4-ports, 4909edf |
 | Hold at FF | >= 0 | not measured (no clock tree yet) | |
 | Lanes | 4 to 10, nearest 80,000 cells | 4 | ci-l4 |
-| Synthesized cells (planned about 80,000) | 160,000 limit in the lock | 150,249 | ci-l4 |
+| Synthesized cells (planned about 80,000) | 160,000 limit in the lock | 149,572 | place-l4-ports, 4909edf |
 | Cycles per 4x4 evaluation x lanes | <= 96 | 23 x 4 = 92 | bench, 3de8aea |
 | Intra latency minus 128 / lanes | <= 16 | 51 - 32 = 19 (open) | bench, 819e96c |
 | Utilization at floorplan | 60% | 59.7% | ci-l4 |
 | Outline | 1.2:1 | 256.61 x 213.84 um core, 260.93 x 218.16 um die | ci-l4 |
-| SLVT share | <= 25% | 16.9% after placement | ci-l4 |
+| SLVT share | <= 25% | 19.9% after placement | place-l4-ports, 4909edf |
 | Static IR drop per rail | <= 3% | 2.91% VDD, 2.51% VSS (estimate, 411 mW) | power grid bring-up run |
 | Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 1,926, 1 of 356 (open) | ci-l4 |
 | Equivalence of the placed netlist | proved | proved | ci-l4 |
