@@ -43,6 +43,20 @@ to close. See [Targets and results](#targets-and-results) and
 RTL is not frozen. The open items, each with its figure, are in
 `signoff/pending`.
 
+## Own checks
+
+Two checks stand in for targets that the sign-off command does not
+measure. They are not yet called by make or CI.
+
+| Script | What it checks | Seen |
+|---|---|---|
+| `scripts/slvt_share.py DEF` | SLVT share of the standard cells, taps and fill left out, against 25% | 20.41%, PASS on the place-l4-ports DEF |
+| `scripts/check_trunk.py --clock clk DEF` | every clock trunk net on M6 and M7, and no block wire on a reserved M7 track | FAIL with 5 violations on `tests/cases/trunk_bad`, as it must; not yet run on a routed DEF |
+
+The trunk check lets a trunk wire below M6 of up to 0.5 um stand as pin
+access, because a buffer's pins are on M1 and the trunk must reach them
+through the layers below.
+
 ## Using the repository
 
 Tools the project needs: the `signoff` command (the project's sign-off, run
