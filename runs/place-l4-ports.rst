@@ -51,8 +51,20 @@ target of -35 ps.
 What was not done
 -----------------
 
+The early sign-off run on this DEF judged every item that it takes and
+passed them all (signoff 1.6d, ``--early``, 4 jobs):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 38 s
+   PASS  exceptions   3 of 3 items passed, 355 s
+   PASS  constrained  19 of 19 items passed, 355 s
+   PASS  sdc          23 of 23 items passed, 356 s
+   SIGNOFF PARTIAL pce (not signed off): 5 passed
+
 The clock tree, routing, GDS and the full sign-off run were not run on this
-placement. `signoff run --early` was not run on this DEF. Utilization is
+placement. Utilization is
 above the plan's range of 55 to 68%, since placement repair adds about
 115,000 buffers and resized cells to the synthesized netlist.
 

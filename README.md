@@ -38,7 +38,7 @@ to close. See [Targets and results](#targets-and-results) and
 | Static IR drop per rail | <= 3% | 2.91% VDD, 2.51% VSS (estimate, 411 mW) | power grid bring-up run |
 | Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 1,926, 1 of 356 (open) | ci-l4 |
 | Equivalence of the placed netlist | proved | proved | ci-l4 |
-| Early sign-off (constraints, taps) | pass | PARTIAL, every judged item passes | ci-l4 |
+| Early sign-off (constraints, taps) | pass | PARTIAL, every judged item passes | place-l4-ports, 4909edf |
 
 RTL is not frozen. The open items, each with its figure, are in
 `signoff/pending`.
