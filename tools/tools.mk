@@ -24,8 +24,15 @@ define run_layout
 	  (tail -30 $(2); exit 1)
 endef
 
-# Simulation of a bench file list
+# Simulation of a bench file list, in four states: $(1) file list, $(2) top, $(3) plusargs
 SIMULATE    = $(SIM_TOOL) sim
+SIM_SEED    = 1
+SIM_THREADS = 4
+simulate_list = $(SIMULATE) -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
+
+# A netlist runs with the kit's cell models, their timing checks and path delays off
+simulate_netlist = $(SIMULATE) -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
 
 # Equivalence of a netlist with the RTL. The checker refuses paths through a symbolic link and
 # inputs in its working folder, so it runs in the resolved folder with its inputs in in/ below it.
