@@ -126,9 +126,14 @@ EQUIV_DROPPED_PORTS = scan_out
 
 equiv: $(EQUIV_DIR)/place/equal
 equiv-synth: $(EQUIV_DIR)/synth/equal
+equiv-final: $(EQUIV_DIR)/final/equal
 
 $(EQUIV_DIR)/place/equal: $(PLACED_NETLIST) $(NETLIST) $(RTL_FILES) $(EQUIV_JOB) scripts/drop_ports.py
 	$(call run_equivalence,$(PLACED_NETLIST),$(EQUIV_DIR)/place)
+	touch $@
+
+$(EQUIV_DIR)/final/equal: $(BUILD)/final/$(DESIGN).v $(NETLIST) $(RTL_FILES) $(EQUIV_JOB) scripts/drop_ports.py
+	$(call run_equivalence,$(BUILD)/final/$(DESIGN).v,$(EQUIV_DIR)/final)
 	touch $@
 
 $(EQUIV_DIR)/synth/equal: $(NETLIST) $(RTL_FILES) $(EQUIV_JOB) scripts/drop_ports.py
@@ -147,8 +152,99 @@ check-placed: $(BUILD)/place/timing.rpt
 ci-grade:
 	$(MAKE) -C tests/cases/grade
 
-cts route gds views:
-	@echo "$@: not built yet"; exit 1
+# Fast-corner views, for hold
+fast_libs    = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_FF_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_FF_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_FF_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_FF_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_FF_nldm_220123.lib
+FAST_LIBS    = $(foreach vt,$(VTS),$(call fast_libs,$(vt)))
+typical_libs = $(subst _FF_,_TT_,$(call fast_libs,$(1)))
+TYPICAL_LIBS = $(foreach vt,$(VTS),$(call typical_libs,$(vt)))
+CELL_GDS     = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+FLOW_ENV    += FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FINAL_FROM=$(FINAL_FROM) VIEW_CORNER=$(VIEW_CORNER)
+
+# Stages after placement; final takes the ECO's database unless FINAL_FROM=route
+CTS_DB      = $(BUILD)/cts/$(DESIGN).odb
+ROUTED_DB   = $(BUILD)/route/$(DESIGN).odb
+ECO_DB      = $(BUILD)/eco/$(DESIGN).odb
+FINAL_FROM ?= eco
+FINAL_DIR   = $(BUILD)/final
+FINAL_DB    = $(FINAL_DIR)/$(DESIGN).odb
+FINAL_DEF   = $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS   = $(FINAL_DIR)/$(DESIGN).gds
+VIEWS_DIR   = $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+SIGNOFF_ONLY ?=
+
+.PHONY: eco final signoff routed-checks equiv-final
+
+cts: $(CTS_DB)
+route: $(ROUTED_DB)
+eco: $(ECO_DB)
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+views: $(VIEWS_DIR)/$(DESIGN).lef $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(c).lib)
+
+$(CTS_DB): $(PLACED) flow/cts.tcl flow/settings.tcl $(GRADE_DIR)/derate_slow.sdc $(GRADE_DIR)/transition.sdc
+	@echo "clock tree: $@"
+	mkdir -p $(dir $@)
+	$(call run_layout,flow/cts.tcl,$(dir $@)cts.log)
+
+$(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl
+	@echo "routing: $@"
+	mkdir -p $(dir $@)
+	$(call run_layout,flow/route.tcl,$(dir $@)route.log)
+
+$(ECO_DB): $(ROUTED_DB) flow/eco.tcl flow/settings.tcl
+	@echo "timing ECO: $@"
+	mkdir -p $(dir $@)
+	$(call run_layout,flow/eco.tcl,$(dir $@)eco.log)
+
+$(FINAL_DEF) $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).v &: $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb flow/finish.tcl flow/settings.tcl
+	@echo "final: $(FINAL_DEF) from $(FINAL_FROM)"
+	mkdir -p $(FINAL_DIR)
+	$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log)
+
+# The LEFs are named to the merge, since the technology file's own path counts from the DEF's folder
+$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
+	@echo "GDS: $@"
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL_DEF) --tech $(KLAYOUT_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --black-box ,$(MACROS)) \
+	  --top $(DESIGN) --out $@ $(CELL_GDS) > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; exit 1)
+	tail -1 $(FINAL_DIR)/gds.log
+
+# Views: the abstract and netlist in one session, each corner's timing model in a session of its own
+$(VIEWS_DIR)/$(DESIGN).lef: VIEW_CORNER = none
+$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DB) flow/views.tcl flow/settings.tcl
+	@echo "views: abstract, netlist, parasitics and constraints in $(VIEWS_DIR)"
+	mkdir -p $(VIEWS_DIR)
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views.log)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: VIEW_CORNER = $*
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/views.tcl flow/settings.tcl
+	@echo "views: timing model at the $* corner"
+	mkdir -p $(VIEWS_DIR)
+	$(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+
+# Sign-off reads the paths of [files] in $(SIGNOFF_CONFIG); SIGNOFF_ONLY narrows the checks.
+# The project's own checks run first, on the same final layout.
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	$(MAKE) --no-print-directory checks checks-bad
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
+
+# The routed design's checks in CI: macros, supplies, routes, constraints and slack
+ROUTED_CHECKS = macros,grid,routing,constrained,sdc,exceptions,slack
+routed-checks: $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/routed --only $(ROUTED_CHECKS)
+
+# The project's checks read the final layout
+ROUTED_DEF   = $(INPUT_DIR)/final/$(DESIGN).def
+SLVT_LAYOUT  = $(INPUT_DIR)/final/$(DESIGN).def
+SCAN_NETLIST = $(INPUT_DIR)/final/$(DESIGN).v
+TREE_DB      = $(INPUT_DIR)/final/$(DESIGN).odb
+include checks.mk
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -52,7 +52,7 @@ set height [expr {sqrt($core_area / $width_over_height)}]
 # Grow the core where the pending columns and the source row would come closer than a channel
 set pending_master [$db findMaster fakeram_256x64]
 set source_master [$db findMaster fakeram7_128x64]
-set least_height [expr {(3 * [$pending_master getHeight] + [$source_master getHeight]) / double($dbu) + $macro_min_gap}]
+set least_height [expr {(3 * [$pending_master getHeight] + [$source_master getHeight]) / double($dbu) + 2 * $macro_stack_gap + $macro_min_gap}]
 if {$height < $least_height} {
   puts [format "floorplan: core height raised from %.1f to %.1f um to fit the macros" $height $least_height]
   set height $least_height
@@ -120,13 +120,14 @@ proc put_macro {inst x y orient} {
 lassign [macro_size [lindex $unit_macros(pending) 0]] pending_w pending_h
 set west_column [expr {$x0 + $pending_strip}]
 set east_column [expr {$west_column + $pending_w + $pending_channel}]
+set pending_pitch [expr {$pending_h + $macro_stack_gap}]
 foreach inst [lrange $unit_macros(pending) 0 2] index {0 1 2} {
-  put_macro $inst $west_column [expr {$y0 + $index * $pending_h}] MY
+  put_macro $inst $west_column [expr {$y0 + $index * $pending_pitch}] MY
 }
 foreach inst [lrange $unit_macros(pending) 3 5] index {0 1 2} {
-  put_macro $inst $east_column [expr {$y0 + $index * $pending_h}] R0
+  put_macro $inst $east_column [expr {$y0 + $index * $pending_pitch}] R0
 }
-set pending_top [expr {$y0 + 3 * $pending_h}]
+set pending_top [expr {$y0 + 2 * $pending_pitch + $pending_h}]
 set pending_right [expr {$east_column + $pending_w}]
 
 # Place the node store and rate tables against the east edge, pins west
@@ -134,16 +135,16 @@ lassign [macro_size [lindex $unit_macros(node) 0]] node_w node_h
 lassign [macro_size [lindex $unit_macros(rate) 0]] rate_w rate_h
 set east_x [expr {$x1 - $node_w}]
 put_macro [lindex $unit_macros(node) 0] $east_x $y0 R0
-if {$node_h + 2 * $rate_h <= $height} {
-  put_macro [lindex $unit_macros(rate) 0] $east_x [expr {$y0 + $node_h}] R0
-  put_macro [lindex $unit_macros(rate) 1] $east_x [expr {$y0 + $node_h + $rate_h}] R0
-  set east_top [expr {$y0 + $node_h + 2 * $rate_h}]
+if {$node_h + 2 * $rate_h + 2 * $macro_stack_gap <= $height} {
+  put_macro [lindex $unit_macros(rate) 0] $east_x [expr {$y0 + $node_h + $macro_stack_gap}] R0
+  put_macro [lindex $unit_macros(rate) 1] $east_x [expr {$y0 + $node_h + $rate_h + 2 * $macro_stack_gap}] R0
+  set east_top [expr {$y0 + $node_h + 2 * $rate_h + 2 * $macro_stack_gap}]
   set east_left $east_x
 } else {
-  put_macro [lindex $unit_macros(rate) 0] $east_x [expr {$y0 + $node_h}] R0
+  put_macro [lindex $unit_macros(rate) 0] $east_x [expr {$y0 + $node_h + $macro_stack_gap}] R0
   set second_x [expr {$east_x - $east_channel - $rate_w}]
   put_macro [lindex $unit_macros(rate) 1] $second_x $y0 R0
-  set east_top [expr {$y0 + $node_h + $rate_h}]
+  set east_top [expr {$y0 + $node_h + $rate_h + $macro_stack_gap}]
   set east_left $second_x
 }
 

@@ -10,7 +10,9 @@ set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 
 # Place globally, timed
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+set_opt_config -area_per_period $place_area_per_period
+global_placement -timing_driven -density $place_density -random_seed $place_seed \
+  -keep_resize_below_overflow $place_keep_resize
 
 # Find the clock port behind each scan flop, through clock gates and buffers
 proc clock_source {iterm} {
@@ -197,7 +199,8 @@ foreach entry [port_flops] {
   lappend port_registers $inst
 }
 puts "place: [llength $port_registers] port registers held beside their pins"
-global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed \
+  -keep_resize_below_overflow $place_keep_resize
 
 # Buffer long and heavy nets, the scan enable among them
 estimate_parasitics -placement

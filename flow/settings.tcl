@@ -21,6 +21,9 @@ set pending_strip        16.0
 set pending_channel      18.0
 set east_channel         16.0
 set macro_halo           0.54
+# Stacked macros stand apart, since the lowest pin of the upper one (48 nm above its edge)
+# cannot be entered on M4 against the lower one's obstruction; the gap keeps the M4 pitch
+set macro_stack_gap      0.576
 set pin_edge_band        2.0
 
 # Floorplan: pins
@@ -69,6 +72,8 @@ set layout_dont_use {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*
 set place_density   0.68
 set place_seed      1
 set place_repair_tns 20
+set place_keep_resize 1
+set place_area_per_period 1.2
 set clock_ports     {clk ring_clk}
 
 # Report
@@ -89,4 +94,190 @@ proc read_views {} {
 proc read_stage {stage} {
   read_views
   read_db $::build/$stage/$::design.odb
+}
+
+# Corners: setup at the slow one, hold at both
+proc read_corner_views {} {
+  define_corners slow fast
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  # The macros have only a typical view, which serves both corners
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_SLOW_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc read_corner_stage {stage} {
+  read_corner_views
+  read_db $::build/$stage/$::design.odb
+}
+
+# Clock tree
+set clock_estimate_layer M5
+set clock_skew_limit     30
+# Short tree nets, since routed leaf wires on M2 to M5 slowed the edges past 40 ps on nets over 100 um
+set clock_buffer_distance  50
+set clock_cluster_diameter 30
+set macro_clock_pin      clk
+set macro_clock_lead     40
+set macro_clock_reach    40.0
+set macro_clock_buffer   BUFx12f_ASAP7_75t_SL
+# Price a tap's distance from the SRAM clock pin in ps per um, to keep that wire short
+set macro_clock_wire_cost 1.0
+set macro_buffer_delay   15.0
+set hold_cells           {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set setup_margin         0
+set hold_margin          5
+set trunk_rule           clock_trunk
+
+# Walk the clock networks from their ports and sort the nets into trunk, free leaf and gated nets.
+# A trunk net feeds only buffers and inverters and lies ahead of every clock gate.
+proc clock_nets {{ports {clk ring_clk}}} {
+  set block [ord::get_db_block]
+  set trunk {}
+  set leaf {}
+  set gated_nets {}
+  set pending {}
+  foreach port $ports {
+    lappend pending [list [[$block findBTerm $port] getNet] 0]
+  }
+  array set seen {}
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net gated
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [info exists seen([$net getId])]} {
+      continue
+    }
+    set seen([$net getId]) 1
+    set only_repeaters 1
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set cell [$master getName]
+      if {[$master isBlock]} {
+        set only_repeaters 0
+      } elseif {[string match ICG* $cell]} {
+        set only_repeaters 0
+        if {[$iterm getMTerm] eq [$master findMTerm CLK]} {
+          lappend next [list [[$inst findITerm GCLK] getNet] 1]
+        }
+      } elseif {[regexp {^(BUF|CKINV|INV|HB)} $cell]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [list [$output getNet] $gated]
+          }
+        }
+      } else {
+        set only_repeaters 0
+      }
+    }
+    if {$gated} {
+      lappend gated_nets $net
+    } elseif {$only_repeaters} {
+      lappend trunk $net
+    } else {
+      lappend leaf $net
+    }
+    lappend pending {*}$next
+  }
+  return [list $trunk $leaf $gated_nets]
+}
+
+# Keep trunk nets on the trunk layers and leaf nets below them
+proc restrict_clock_layers {} {
+  source $::env(GRADE_DIR)/clock_trunk.tcl
+  lassign [clock_nets] trunk leaf gated
+  set leaf [concat $leaf $gated]
+  set trunk_names {}
+  foreach net $trunk {
+    lappend trunk_names [$net getName]
+  }
+  set leaf_names {}
+  foreach net $leaf {
+    lappend leaf_names [$net getName]
+  }
+  if {[llength $trunk_names]} {
+    set_net_routing -layers $clock_trunk_bottom_layer-$clock_trunk_top_layer [get_nets $trunk_names]
+  }
+  set_net_routing -layers $clock_leaf_bottom_layer-$clock_leaf_top_layer [get_nets $leaf_names]
+  puts "clock layers: [llength $trunk_names] trunk nets on $clock_trunk_bottom_layer-$clock_trunk_top_layer,\
+    [llength $leaf_names] leaf nets on $clock_leaf_bottom_layer-$clock_leaf_top_layer"
+  return [list $trunk_names $leaf_names]
+}
+
+# Time a stage: setup, hold and limits, into the log and a summary line
+proc report_stage {stage} {
+  set out $::build/$stage
+  report_checks -path_delay max -group_path_count $::report_paths -digits 1 > $out/setup.rpt
+  report_checks -path_delay min -group_path_count $::report_paths -digits 1 > $out/hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+  report_clock_skew -digits 1
+  report_clock_latency -digits 1
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDefUnits]
+  set used 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {![$master isBlock]} {
+      incr cells
+    }
+  }
+  set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+  set summary [open $out/summary.rpt w]
+  foreach channel [list stdout $summary] {
+    puts $channel [format "%s: setup WNS %.1f ps, TNS %.1f ps" $stage [sta::worst_slack -max] [sta::total_negative_slack -max]]
+    puts $channel [format "%s: hold WNS %.1f ps, TNS %.1f ps" $stage [sta::worst_slack -min] [sta::total_negative_slack -min]]
+    puts $channel [format "%s: %d cells, utilization %.1f%%" $stage $cells $utilization]
+  }
+  close $summary
+}
+
+# Routing
+set route_layer_adjustment {M2-M7 0.25}
+set route_time_limit       5400
+set route_deadline         7200
+set eco_deadline           3600
+set eco_rounds             3
+set eco_route_time_limit   1800
+set fill_cells             {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+set extraction_rules       $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Set up timing after the tree: propagated clocks, wire values, layers and the clock layer split
+proc timing_setup {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::clock_estimate_layer
+  source $::env(GRADE_DIR)/clock_trunk.tcl
+  set_routing_layers -signal [join $::signal_layers -] -clock $clock_trunk_bottom_layer-$clock_trunk_top_layer
+  set_dont_use $::layout_dont_use
+  restrict_clock_layers
+}
+
+# Repair setup, then hold with the delay cells freed
+proc repair_stage {} {
+  repair_timing -setup -setup_margin $::setup_margin
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $::hold_cells
+}
+
+# Trial settings of a run record, if the run gives a file of them
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+  source $::env(FLOW_TRIAL)
 }

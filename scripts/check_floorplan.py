@@ -179,6 +179,8 @@ def main():
             ok = abs(gap) < 0.01 or gap >= FLUSH_OR_CHANNEL_UM - 0.01
             if not ok or abs(gap) < 0.01:
                 check.result(ok, f"macro {name} {side} edge gap {gap:.2f} um (flush or >= 14)")
+    # A gap inside both macros' halos has no rows, so it holds no cells and needs no channel width
+    rowless_gap = 2 * float(settings["macro_halo"][0]) + 0.01
     names = sorted(boxes)
     for index, first in enumerate(names):
         a = boxes[first]
@@ -188,9 +190,9 @@ def main():
             y_gap = max(b[1] - a[3], a[1] - b[3])
             if x_gap < 0 and y_gap < 0:
                 check.result(False, f"macros {first} and {second} overlap")
-            elif y_gap < 0 < x_gap + 0.01 and x_gap < FLUSH_OR_CHANNEL_UM - 0.01 and x_gap > 0.01:
+            elif y_gap < 0 < x_gap + 0.01 and x_gap < FLUSH_OR_CHANNEL_UM - 0.01 and x_gap > rowless_gap:
                 check.result(False, f"channel {x_gap:.2f} um between {first} and {second}")
-            elif x_gap < 0 < y_gap + 0.01 and y_gap < FLUSH_OR_CHANNEL_UM - 0.01 and y_gap > 0.01:
+            elif x_gap < 0 < y_gap + 0.01 and y_gap < FLUSH_OR_CHANNEL_UM - 0.01 and y_gap > rowless_gap:
                 check.result(False, f"channel {y_gap:.2f} um between {first} and {second}")
 
     # Pins by edge

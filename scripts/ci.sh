@@ -1,8 +1,8 @@
 #!/bin/sh
 # Continuous integration steps of pce
 #
-# The bench and its mutants run beside the flow. After placement, the early
-# sign-off run and the equivalence check run side by side. Every step runs
+# The bench and its mutants run beside the flow. After the final stage, the
+# routed checks and the equivalence check run side by side. Every step runs
 # to its end, and any failure fails the whole.
 
 make_step() {
@@ -35,7 +35,7 @@ settle ci-grade $?
 
 # Take the flow as far as it goes
 flow_ok=1
-for stage in synth floorplan scan pdn place; do
+for stage in synth floorplan scan pdn place cts route eco final; do
   echo "ci: $stage"
   make_step $stage > build/ci/$stage.log 2>&1
   status=$?
@@ -46,22 +46,28 @@ for stage in synth floorplan scan pdn place; do
   fi
 done
 
-# Judge the placed design
+# Judge the routed design: sign-off's checks of macros, supplies, routes, constraints and slack,
+# equivalence of the final netlist, and the project's own checks with their planted faults
 if [ $flow_ok -eq 1 ]; then
-  echo "ci: early sign-off and equivalence started"
+  echo "ci: early sign-off on the placed design, routed checks and equivalence started"
   ( make_step early > build/ci/early.log 2>&1; echo $? > build/ci/early.status ) &
   early_job=$!
-  ( make_step equiv > build/ci/equiv.log 2>&1; echo $? > build/ci/equiv.status ) &
+  ( make_step routed-checks > build/ci/routed-checks.log 2>&1; echo $? > build/ci/routed-checks.status ) &
+  routed_job=$!
+  ( make_step equiv-final > build/ci/equiv-final.log 2>&1; echo $? > build/ci/equiv-final.status ) &
   equiv_job=$!
-  for step in check-placed check-floorplan check-floorplan-bad; do
+  for step in check-placed check-floorplan check-floorplan-bad checks checks-bad; do
     make_step $step > build/ci/$step.log 2>&1
     settle $step $?
     cat build/ci/$step.log | grep -E "^(FAIL|OPEN)" | head -20
   done
   wait $early_job
   settle early "$(cat build/ci/early.status)"
+  wait $routed_job
+  settle routed-checks "$(cat build/ci/routed-checks.status)"
+  grep -E "^(PASS|FAIL|OPEN|N/A)|SIGNOFF" build/ci/routed-checks.log | head -30
   wait $equiv_job
-  settle equiv "$(cat build/ci/equiv.status)"
+  settle equiv-final "$(cat build/ci/equiv-final.status)"
 else
   failed="$failed placed-checks"
   echo "ci: the placed design was not judged, because the flow stopped"
