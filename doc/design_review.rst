@@ -117,8 +117,9 @@ of the top-level testbench.
        the first node's areas still wait, so they are costed with the wrong
        pixels.
      - high
-     - Two node sets, selected by node parity; a set is reused only after
-       its node has ended and all its areas have been combined.
+     - Two node sets, each taking the next node in walk order when it is
+       free; a set is reused only after its node has ended and all its areas
+       have been combined.
      - ``test=workload`` (full nodes back to back, every area checked)
    * - S2
      - With a 400-cycle prediction, the node end at the queue head waits for

@@ -172,6 +172,14 @@ the intra modes of the area's chroma blocks are costed during the area's own
 beats (four beats for an 8x8 area, eight for a pair area) from node registers
 loaded ahead of the node.
 
+The scheduler keeps two sets of node registers. Either set takes the next
+node in walk order as soon as it is free, that is, once its own node has
+ended and the node's last area has left the CfL issue. A node that ends
+without areas therefore hands its set on at once, and the node after it is
+read while the lanes still cost the previous node's last area. While no area
+waits, the lanes cost the blocks of the loaded nodes that have not ended, the
+earlier node first and within a node the 8x4 and 4x8 blocks first.
+
 A full 16x16 node carries 20 chroma evaluations of 4x4 blocks: twelve 8x8
 areas and four pair areas of two blocks. Its lane work is 312 intra
 candidates (26 for each of the four 4x4 blocks, 52 for each of the two 4x8
@@ -232,7 +240,10 @@ later runs are in ``runs/``.
 With four lanes the limits are ``16 + 128 / 4`` = 48 cycles of latency and
 ``96 / 4`` = 24 cycles an evaluation. A CfL group of one plane, sign and half
 takes four cycles, so a 4x4 block's 64 candidates take 16 and a pair area's
-128 take 32. A full 16x16 node then takes about 19 cycles of lane time an
+128 take 32. The intra modes of an 8x4 or 4x8 block take 16 predictor calls,
+twice the eight beats of its pair area, so at four lanes a pair area meets
+the latency limit only if its block was costed in the background before the
+area's first beat. A full 16x16 node then takes about 19 cycles of lane time an
 evaluation.
 
 Floorplan

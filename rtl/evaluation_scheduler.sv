@@ -308,14 +308,17 @@ module evaluation_scheduler #(
   logic        head_cfl;
   logic [15:0] head_node;
   logic        head_set;
+  logic        head_held;
   logic        head_loaded;
 
   assign head_open = head_valid && head.kind == KIND_OPEN;
   assign head_end = head_valid && head.kind == KIND_END;
   assign head_cfl = head_valid && head.kind == KIND_READY && !head.inter;
   assign head_node = node_of(head);
-  assign head_set = head_node[0];
-  assign head_loaded = set_state[head_set] == SET_LOADED && set_node[head_set] == head_node;
+  // Either set can hold any node, so find the head's node by its number
+  assign head_set = set_node[1] == head_node;
+  assign head_held = set_node[0] == head_node || set_node[1] == head_node;
+  assign head_loaded = head_held && set_state[head_set] == SET_LOADED;
 
   // Node loader
   logic [15:0] load_next;
@@ -324,6 +327,8 @@ module evaluation_scheduler #(
   logic [3:0]  load_slot;
   logic        load_start;
   logic [15:0] load_target;
+  logic        load_set;
+  logic        load_set_q;
   logic        demand;
   logic        load_grant;
   logic [3:0]  load_slot_next;
@@ -331,7 +336,7 @@ module evaluation_scheduler #(
   logic [2:0]  load_nbx;
   logic [2:0]  load_nby;
 
-  assign demand = head_open && set_node[head_set] != head_node && set_free[head_set];
+  assign demand = head_open && !head_held && (set_free[0] || set_free[1]);
 
   // Readability is checked a cycle ahead, for the superblock that was the target then
   logic [11:0] checked_sb;
@@ -353,7 +358,9 @@ module evaluation_scheduler #(
   always_comb begin
     load_target = load_next;
     if (demand) load_target = head_node;
-    load_start = !loading && set_free[load_target[0]] && checked_readable && checked_sb == load_target[15:4]
+    // Load into whichever set frees first, so that a node that ends without areas hands its set on at once
+    load_set = !set_free[0];
+    load_start = !loading && set_free[load_set] && checked_readable && checked_sb == load_target[15:4]
                  && !(head_end && node_of(head) == load_target);
   end
 
@@ -386,7 +393,7 @@ module evaluation_scheduler #(
       request_by = load_nby - 3'd1;
       request_left = load_nbx == 3'd0;
     end
-    request_info = '{inter: 1'b0, set: load_node[0], slot: load_slot, last: load_slot_last};
+    request_info = '{inter: 1'b0, set: load_set_q, slot: load_slot, last: load_slot_last};
   end
 
   // Inter transactions
@@ -541,7 +548,7 @@ module evaluation_scheduler #(
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int b = 0; b < 8; b++) begin
-        uncosted[8*s + b] = set_state[s] == SET_LOADED && !set_costed[s][b];
+        uncosted[8*s + b] = set_state[s] == SET_LOADED && !set_ended[s] && !set_costed[s][b];
       end
     end
     background_any = uncosted != 16'd0;
@@ -584,8 +591,9 @@ module evaluation_scheduler #(
     select_demand = operands_valid && !operands_costed && set_state[operands_set] == SET_LOADED;
     select_background = background_any && !operands_valid;
     select_set = select_demand ? operands_set : background_pick[3];
-    seq_abort = seq_active && seq_background && operands_valid && !operands_costed
-                && !(seq_set == operands_set && seq_block == operands_block);
+    seq_abort = seq_active && seq_background
+                && ((operands_valid && !operands_costed && !(seq_set == operands_set && seq_block == operands_block))
+                    || set_ended[seq_set]);
     seq_pause = seq_background && operands_valid && operands_costed;
     call_set = seq_set;
     call_block = seq_block;
@@ -612,9 +620,10 @@ module evaluation_scheduler #(
       seq_background <= 1'b0;
       focus_set <= 1'b0;
     end else begin
-      if (operands_load) focus_set <= head_set;
+      // Focus on the earlier node of the two, whichever set holds it
+      focus_set <= set_node[1] - set_node[0] > 16'h7fff;
       // Never choose a block of a set whose loading starts now
-      if (!seq_active && (select_demand || select_background) && !(load_start && load_target[0] == select_set)) begin
+      if (!seq_active && (select_demand || select_background) && !(load_start && load_set == select_set)) begin
         seq_active <= 1'b1;
         seq_first <= 1'b1;
         seq_background <= !select_demand;
@@ -624,8 +633,9 @@ module evaluation_scheduler #(
         seq_plane <= 1'b0;
         seq_window <= 2'd0;
       end
-      // Drop a background costing for an area that waits for its own block, which starts over later. An area
-      // whose block is costed only pauses it, so that no call in flight delays the area's CfL start.
+      // Drop a background costing for an area that waits for its own block, which starts over later, or for a
+      // node that has ended. An area whose block is costed only pauses it, so that no call in flight delays the
+      // area's CfL start.
       if (seq_abort || col0_abort) begin
         seq_active <= 1'b0;
       end
@@ -1026,6 +1036,7 @@ module evaluation_scheduler #(
       load_next <= 16'd0;
       loading <= 1'b0;
       load_node <= 16'd0;
+      load_set_q <= 1'b0;
       load_slot <= 4'd0;
       for (int s = 0; s < 2; s++) begin
         set_state[s] <= SET_FREE;
@@ -1046,13 +1057,14 @@ module evaluation_scheduler #(
       if (load_start) begin
         loading <= 1'b1;
         load_node <= load_target;
+        load_set_q <= load_set;
         load_slot <= 4'd0;
         load_next <= load_target + 16'd1;
-        set_state[load_target[0]] <= SET_LOADING;
-        set_ended[load_target[0]] <= 1'b0;
-        set_node[load_target[0]] <= load_target;
-        set_costed[load_target[0]] <= 8'd0;
-        set_col0[load_target[0]] <= demand ? head.col0 : expected_col0;
+        set_state[load_set] <= SET_LOADING;
+        set_ended[load_set] <= 1'b0;
+        set_node[load_set] <= load_target;
+        set_costed[load_set] <= 8'd0;
+        set_col0[load_set] <= demand ? head.col0 : expected_col0;
       end else if (load_grant) begin
         load_slot <= load_slot_next;
         loading <= !load_slot_last;
@@ -1061,8 +1073,10 @@ module evaluation_scheduler #(
         set_state[response.set] <= SET_LOADED;
       end
       if (head_end) begin
-        if (set_node[end_node[0]] == end_node && !(load_start && load_target[0] == end_node[0])) begin
-          set_ended[end_node[0]] <= 1'b1;
+        for (int s = 0; s < 2; s++) begin
+          if (set_node[s] == end_node && !(load_start && load_set == 1'(s))) begin
+            set_ended[s] <= 1'b1;
+          end
         end
         if (load_next == end_node) begin
           load_next <= end_node + 16'd1;
@@ -1073,7 +1087,7 @@ module evaluation_scheduler #(
       end
       // Correct a wrong first-column guess and cost its left-edge blocks again
       for (int s = 0; s < 2; s++) begin
-        if (col0_fix[s] && !(load_start && load_target[0] == 1'(s))) begin
+        if (col0_fix[s] && !(load_start && load_set == 1'(s))) begin
           set_col0[s] <= !set_col0[s];
           for (int b = 0; b < 8; b++) begin
             if (left_edge(set_node[s], 3'(b))) set_costed[s][b] <= 1'b0;
