@@ -87,7 +87,9 @@ Ports
      - Scan chains; chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
 
 Each reset must be held low for at least four ``ring_clk`` periods (32 ns).
-``scan_out`` reads 0 in the RTL, since chains are stitched in the layout.
+``scan_out`` reads 0 in the RTL, since chains are stitched in the layout. In
+the layout each ``scan_out`` carries the last flip-flop of its chain, so in
+functional operation its value has no meaning and must be ignored.
 
 Each reset is synchronized in its own domain and registered once more before
 it fans out. A domain is therefore *in reset* from the third rising edge of

@@ -1098,40 +1098,38 @@ module evaluation_scheduler #(
   end
 
   // Node set data from the source responses
+  // Every write has a constant set, plane and part-select base under its own condition, because one
+  // front end dropped writes whose part-select base came from the slot at run time.
   always_ff @(posedge clk) begin
     if (srd_rsp_valid && !response.inter) begin
-      for (int p = 0; p < 2; p++) begin
-        logic [159:0] block;
-        block = p == 0 ? srd_rsp_u : srd_rsp_v;
-        // Block offsets come from plain conditions, since a constant times
-        // one bit in a part-select base was read as 0 by one front end
-        if (response.slot < 4'd4) begin
-          for (int r = 0; r < 4; r++) begin
-            for (int c = 0; c < 4; c++) begin
-              int row;
-              int column;
-              row = (response.slot[1] ? 4 : 0) + r;
-              column = (response.slot[0] ? 4 : 0) + c;
-              set_int[response.set][p][10*(8*row + column) +: 10] <= block[10*(4*r+c) +: 10];
+      for (int s = 0; s < 2; s++) begin
+        for (int p = 0; p < 2; p++) begin
+          logic [159:0] block;
+          block = p == 0 ? srd_rsp_u : srd_rsp_v;
+          for (int q = 0; q < 4; q++) begin
+            if (response.set == 1'(s) && response.slot == 4'(q)) begin
+              for (int r = 0; r < 4; r++) begin
+                for (int c = 0; c < 4; c++) begin
+                  set_int[s][p][10*(8*(4*(q/2) + r) + 4*(q%2) + c) +: 10] <= block[10*(4*r+c) +: 10];
+                end
+              end
             end
           end
-        end
-        if (response.slot == 4'd4 || response.slot == 4'd5) begin
-          for (int c = 0; c < 4; c++) begin
-            int column;
-            column = (response.slot[0] ? 4 : 0) + c;
-            set_above[response.set][p][10*column +: 10] <= block[10*(12+c) +: 10];
+          for (int h = 0; h < 2; h++) begin
+            if (response.set == 1'(s) && response.slot == 4'(4 + h)) begin
+              for (int c = 0; c < 4; c++) begin
+                set_above[s][p][10*(4*h + c) +: 10] <= block[10*(12+c) +: 10];
+              end
+            end
+            if (response.set == 1'(s) && response.slot == 4'(6 + h)) begin
+              for (int r = 0; r < 4; r++) begin
+                set_left[s][p][10*(4*h + r) +: 10] <= block[10*(4*r+3) +: 10];
+              end
+            end
           end
-        end
-        if (response.slot == 4'd6 || response.slot == 4'd7) begin
-          for (int r = 0; r < 4; r++) begin
-            int row;
-            row = (response.slot[0] ? 4 : 0) + r;
-            set_left[response.set][p][10*row +: 10] <= block[10*(4*r+3) +: 10];
+          if (response.set == 1'(s) && response.slot == 4'd8) begin
+            set_corner[s][p] <= block[10*15 +: 10];
           end
-        end
-        if (response.slot == 4'd8) begin
-          set_corner[response.set][p] <= block[10*15 +: 10];
         end
       end
     end

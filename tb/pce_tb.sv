@@ -552,14 +552,12 @@ module pce_tb;
       if ($isunknown(pred_rsp_ready)) fail("pred_rsp_ready unknown");
       if ($isunknown(src_tready)) fail("src_tready unknown");
       if ($isunknown(verdict_valid)) fail("verdict_valid unknown");
-      if ($isunknown(scan_out)) fail("scan_out unknown");
       if (pred_req_valid === 1'b1 && $isunknown(pred_req_data)) fail("pred_req_data unknown while valid");
       if (verdict_valid === 1'b1 && $isunknown(verdict_data)) fail("verdict_data unknown while valid");
       if (!in_reset && $isunknown(pred_req_data)) fail("pred_req_data unknown after reset");
       if (!in_reset && $isunknown(verdict_data)) fail("verdict_data unknown after reset");
     end
     if (!x_check || !core_reset_seen) return;
-    if (scan_out !== '0) fail("scan_out is not 0");
     if (in_reset) begin
       // the reset clears the configuration, so the streams wait for the ring again
       ready_forbidden = 1;
