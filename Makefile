@@ -85,7 +85,7 @@ $(PDN): $(SCAN) flow/pdn.tcl flow/settings.tcl
 	mkdir -p $(dir $@)
 	$(call run_layout,flow/pdn.tcl,$(dir $@)pdn.log)
 
-$(PLACED) $(PLACED_DEF) $(PLACED_NETLIST): $(PDN) flow/place.tcl flow/settings.tcl
+$(PLACED) $(PLACED_DEF) $(PLACED_NETLIST): $(PDN) flow/place.tcl flow/settings.tcl $(FUNC_SDC)
 	@echo "placement: $(PLACED)"
 	mkdir -p $(dir $(PLACED))
 	$(call run_layout,flow/place.tcl,$(dir $(PLACED))place.log)
@@ -99,7 +99,7 @@ $(BUILD)/place/timing.rpt: $(PLACED) flow/report_placed.tcl $(GRADE_DIR)/derate_
 
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	@echo "picture: $@"
-	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -exit flow/picture.tcl > $(dir $@)picture.log 2>&1 || \
+	@$(FLOW_ENV) PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -exit flow/picture.tcl > $(dir $@)picture.log 2>&1 || \
 	  (tail -20 $(dir $@)picture.log; exit 1)
 
 early: $(PLACED_DEF)
@@ -178,7 +178,7 @@ VIEWS_DIR   = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
 SIGNOFF_ONLY ?=
 
-.PHONY: eco final signoff routed-checks equiv-final
+.PHONY: eco final signoff routed-checks equiv-final final-picture
 
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
@@ -187,17 +187,17 @@ final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 views: $(VIEWS_DIR)/$(DESIGN).lef $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(c).lib)
 
-$(CTS_DB): $(PLACED) flow/cts.tcl flow/settings.tcl $(GRADE_DIR)/derate_slow.sdc $(GRADE_DIR)/transition.sdc
+$(CTS_DB): $(PLACED) flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(GRADE_DIR)/derate_slow.sdc $(GRADE_DIR)/transition.sdc
 	@echo "clock tree: $@"
 	mkdir -p $(dir $@)
 	$(call run_layout,flow/cts.tcl,$(dir $@)cts.log)
 
-$(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl
+$(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl $(FUNC_SDC)
 	@echo "routing: $@"
 	mkdir -p $(dir $@)
 	$(call run_layout,flow/route.tcl,$(dir $@)route.log)
 
-$(ECO_DB): $(ROUTED_DB) flow/eco.tcl flow/settings.tcl
+$(ECO_DB): $(ROUTED_DB) flow/eco.tcl flow/settings.tcl $(FUNC_SDC)
 	@echo "timing ECO: $@"
 	mkdir -p $(dir $@)
 	$(call run_layout,flow/eco.tcl,$(dir $@)eco.log)
@@ -214,6 +214,13 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --black-box ,$(MACROS)) \
 	  --top $(DESIGN) --out $@ $(CELL_GDS) > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; exit 1)
 	tail -1 $(FINAL_DIR)/gds.log
+
+final-picture: $(FINAL_DIR)/$(DESIGN).png
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/picture.tcl
+	@echo "picture: $@"
+	@$(FLOW_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || \
+	  (tail -20 $(FINAL_DIR)/picture.log; exit 1)
 
 # Views: the abstract and netlist in one session, each corner's timing model in a session of its own
 $(VIEWS_DIR)/$(DESIGN).lef: VIEW_CORNER = none

@@ -13,7 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Mode
 # Hold scan_en low, because shift is timed in its own mode and no scan input path is live in this one.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets ::flow_scan_free and leaves scan_en free instead, so that its repairs also see
+# the shift paths' hold and the scan enable's slew.
+set scan_free [expr {[info exists ::flow_scan_free] && $::flow_scan_free}]
+if {!$scan_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 # Hold test_mode low, because only the tester raises it to bypass the reset synchronizers.
 set_case_analysis 0 [get_ports test_mode]
 
@@ -89,6 +94,15 @@ set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$outside -max 276 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
+# Scan enable in the layout flow alone. It changes only between shift and capture, at the 10 ns
+# shift clock, so its setup is bounded by the shift period less the tester's 4 ns, while its hold is
+# checked at the core clock's edges as in the shift mode.
+if {$scan_free} {
+    set_input_delay {*}$outside -max 276 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_max_delay 6000 -from [get_ports scan_en]
+}
+
 # Configuration ring on ring_clk
 set outside [at_mean_arrival ring_clk]
 set_input_delay {*}$outside -max 3200 [get_ports {ring_in[*]}]
@@ -101,6 +115,11 @@ set_input_delay {*}$outside -max 3200 [get_ports {scan_in[16]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$outside -max 3200 [get_ports {scan_out[16]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[16]}]
+# Leave the scan enable's paths into ring_clk registers to the shift mode, which times them against
+# ring_clk. Through the bound between the clocks they would get no credit for the core's clock tree.
+if {$scan_free} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
 
 # Asynchronous resets
 # Bound rst_n and ring_rst_n to one core period and drop their hold checks. Both pins are asynchronous and reach only the first stages of two-flop synchronizers, in both domains, so the bound just keeps the wires short.

@@ -30,7 +30,8 @@ puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
 # Build the trees
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_skew_limit -apply_ndr none \
-  -distance_between_buffers $clock_buffer_distance -sink_clustering_max_diameter $clock_cluster_diameter
+  -distance_between_buffers $clock_buffer_distance -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_slew $clock_sink_slew
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
@@ -106,6 +107,7 @@ proc taps_near {nets x0 y0} {
 # clocked the lead ahead of its launching flops. The buffer stands at the tap; its delay with the
 # wire to the macro is first guessed, then measured, and the tap chosen again.
 set macros {}
+set macro_buffers {}
 set macro_index 0
 foreach entry $macro_clocks {
   lassign $entry inst original
@@ -140,7 +142,15 @@ foreach entry $macro_clocks {
   $buffer_net setSigType CLOCK
   [$buffer findITerm Y] connect $buffer_net
   [$inst findITerm $macro_clock_pin] connect $buffer_net
-  lappend macros [list $inst $buffer $taps [expr {$launch - $macro_clock_lead}] $macro_buffer_delay]
+
+  # Feed it from a second buffer at the tap, so that the long wire loads neither the tree net nor the SRAM
+  set feeder [odb::dbInst_create $block $buffer_master "macro_clock_feed_$macro_index"]
+  set feed_net [odb::dbNet_create $block "macro_clock_feed_net_$macro_index"]
+  $feed_net setSigType CLOCK
+  [$feeder findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  lappend macros [list $inst $feeder $taps [expr {$launch - $macro_clock_lead}] $macro_buffer_delay]
+  lappend macro_buffers $buffer $feeder
   incr macro_index
 }
 
@@ -164,12 +174,14 @@ for {set round 0} {$round < 3} {incr round} {
       $input disconnect
     }
     $input connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     lappend updated [list $inst $buffer $taps $target $delay]
   }
   detailed_placement
   estimate_parasitics -placement
 
-  # Measure each buffer's delay with its wire, for the next round
+  # Measure the delay of both buffers with their wires, for the next round
   set macros {}
   foreach entry $updated {
     lassign $entry inst buffer taps target delay
@@ -181,8 +193,8 @@ for {set round 0} {$round < 3} {incr round} {
     lappend macros [list $inst $buffer $taps $target $measured]
   }
 }
-foreach entry $macros {
-  set_dont_touch [get_cells [[lindex $entry 1] getName]]
+foreach buffer $macro_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
 }
 
 # Report where each macro's clock landed against its launching flops

@@ -145,6 +145,11 @@ foreach chain $chains {
   incr index
 }
 
+# Buffer every port, the stitched scan ports too, and keep the buffers through later repairs, since
+# sign-off wants a cell at each port that switches
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+
 # Place pins again for the stitched chains, then settle the cells around them
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
 set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:*
@@ -152,7 +157,7 @@ set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
 set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 4
 
-# Find the flops that take a port's data or drive an output through at most one buffer
+# Find the flops that take a port's data or drive an output, directly or through one buffer
 proc port_flops {} {
   set found {}
   foreach bterm [$::block getBTerms] {
@@ -161,12 +166,15 @@ proc port_flops {} {
       continue
     }
     set nets [list $net]
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-          lappend nets [[$inst findITerm A] getNet]
-        }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        lappend nets [[$inst findITerm A] getNet]
+      } elseif {[$bterm getIoType] eq "INPUT" && ![$iterm isOutputSignal]} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
     foreach candidate $nets {
@@ -202,9 +210,10 @@ puts "place: [llength $port_registers] port registers held beside their pins"
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed \
   -keep_resize_below_overflow $place_keep_resize
 
-# Buffer long and heavy nets, the scan enable among them
+# Buffer long and heavy nets, the scan enable among them. The enables that case analysis holds
+# would else keep all their loads, and their edges are timed in the shift mode.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 set scan_enable [$block findNet $scan_enable_port]
 puts "place: $scan_enable_port drives [llength [$scan_enable getITerms]] pins after repair"
 

@@ -67,6 +67,9 @@ set scan_chain_limit  1000
 set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_port  scan_en
 
+# Constraints: leave the scan enable free, so that repairs see the shift paths
+set ::flow_scan_free 1
+
 # Placement
 set layout_dont_use {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set place_density   0.68
@@ -121,15 +124,17 @@ proc read_corner_stage {stage} {
 set clock_estimate_layer M5
 set clock_skew_limit     30
 # Short tree nets, since routed leaf wires on M2 to M5 slowed the edges past 40 ps on nets over 100 um
-set clock_buffer_distance  50
+set clock_buffer_distance  40
 set clock_cluster_diameter 30
+# Aim below the 40 ps limit at the registers, since routed leaves came out up to 15 ps slower than estimated
+set clock_sink_slew        25
 set macro_clock_pin      clk
 set macro_clock_lead     40
 set macro_clock_reach    40.0
 set macro_clock_buffer   BUFx12f_ASAP7_75t_SL
 # Price a tap's distance from the SRAM clock pin in ps per um, to keep that wire short
 set macro_clock_wire_cost 1.0
-set macro_buffer_delay   15.0
+set macro_buffer_delay   35.0
 set hold_cells           {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin         0
 set hold_margin          5
@@ -192,24 +197,43 @@ proc clock_nets {{ports {clk ring_clk}}} {
   return [list $trunk $leaf $gated_nets]
 }
 
-# Keep trunk nets on the trunk layers and leaf nets below them
+# A net that clocks no register or SRAM only spreads the clock, as the trunk does
+proc spreads_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|CKINV|INV|HB|ICG)} [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Keep trunk nets on the trunk layers and leaf nets below them. Nets behind a clock gate, or into
+# gates, that clock no register go up too, because on M2 to M5 their 100 um and more slowed the edge
+# past the 40 ps limit.
 proc restrict_clock_layers {} {
   source $::env(GRADE_DIR)/clock_trunk.tcl
   lassign [clock_nets] trunk leaf gated
-  set leaf [concat $leaf $gated]
   set trunk_names {}
   foreach net $trunk {
     lappend trunk_names [$net getName]
   }
   set leaf_names {}
-  foreach net $leaf {
-    lappend leaf_names [$net getName]
+  foreach net [concat $leaf $gated] {
+    if {[spreads_clock $net]} {
+      lappend trunk_names [$net getName]
+    } else {
+      lappend leaf_names [$net getName]
+    }
   }
   if {[llength $trunk_names]} {
     set_net_routing -layers $clock_trunk_bottom_layer-$clock_trunk_top_layer [get_nets $trunk_names]
   }
   set_net_routing -layers $clock_leaf_bottom_layer-$clock_leaf_top_layer [get_nets $leaf_names]
-  puts "clock layers: [llength $trunk_names] trunk nets on $clock_trunk_bottom_layer-$clock_trunk_top_layer,\
+  puts "clock layers: [llength $trunk_names] trunk and spreading nets on $clock_trunk_bottom_layer-$clock_trunk_top_layer,\
     [llength $leaf_names] leaf nets on $clock_leaf_bottom_layer-$clock_leaf_top_layer"
   return [list $trunk_names $leaf_names]
 }
@@ -254,6 +278,7 @@ set route_deadline         7200
 set eco_deadline           3600
 set eco_rounds             3
 set eco_route_time_limit   1800
+set eco_options            {}
 set fill_cells             {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 set extraction_rules       $::env(PLATFORM_DIR)/rcx_patterns.rules
 

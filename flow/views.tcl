@@ -35,6 +35,7 @@ set sink [open $views_sdc w]
 puts $sink [join $lines "\n"]
 close $sink
 set ::clock_tree_built 1
+set ::flow_scan_free 0
 set ::env(SIGNOFF_ROLE) [expr {$corner eq "none" ? "slow" : $corner}]
 read_sdc $views_sdc
 

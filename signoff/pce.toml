@@ -3,10 +3,14 @@
 include = "signoff/pce.limits.toml"
 design = "design.json"
 
+# The build folder; -D build=FOLDER judges another build of the same sources
+[vars]
+build = "build/pce"
+
 [files]
-synth = "build/pce/synth/pce.v"
-def = "build/pce/final/pce.def"
-gds = "build/pce/final/pce.gds"
+synth = "$build/synth/pce.v"
+def = "$build/final/pce.def"
+gds = "$build/final/pce.gds"
 
 # Modes
 [[mode]]
