@@ -51,7 +51,7 @@ def is_scan_flop(cell):
 
 
 def trace_chain(index, instances, drivers):
-    """Walk back from scan_out[index] to scan_in[index] through buffers, inverters and flops."""
+    """Walk back from scan_out[index] to scan_in[index] through buffers, hold delay cells, inverters and flops."""
     net = f"scan_out[{index}]"
     flops = []
     inversions = 0
@@ -73,7 +73,7 @@ def trace_chain(index, instances, drivers):
             flops.append(name)
             inversions += 1
             net = pins.get("SI")
-        elif cell.startswith("BUF") and pin == "Y":
+        elif (cell.startswith("BUF") or cell.startswith("HB")) and pin == "Y":
             net = pins.get("A")
         elif (cell.startswith("INV") or cell.startswith("CKINV")) and pin == "Y":
             inversions += 1
