@@ -189,6 +189,8 @@ Fields common to every kind:
      - The superblock is in the frame's first column; read on the
        ``sb_start`` beat
 
+Bits 250:241 of every beat are ignored.
+
 Unit beat (kind 0), one 4x4 luma unit of a deferred sub-block:
 
 .. list-table::

@@ -41,6 +41,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan; scan_out is tied low in the RTL until then"
 
+# Input bits that no beat format uses
+[[allow]]
+what = "unread_input"
+names = ["luma_data[241]", "luma_data[242]", "luma_data[243]", "luma_data[244]", "luma_data[245]",
+         "luma_data[246]", "luma_data[247]", "luma_data[248]", "luma_data[249]", "luma_data[250]",
+         "src_tdata[80]", "src_tdata[81]", "src_tdata[82]", "src_tdata[83]", "src_tdata[84]", "src_tdata[85]",
+         "src_tdata[86]", "src_tdata[87]", "src_tdata[88]", "src_tdata[89]", "src_tdata[90]", "src_tdata[91]",
+         "src_tdata[92]", "src_tdata[93]", "src_tdata[94]", "src_tdata[95]", "src_tdata[96]", "src_tdata[97]",
+         "src_tdata[98]", "src_tdata[99]", "src_tdata[100]", "src_tdata[101]", "src_tdata[102]", "src_tdata[103]",
+         "src_tdata[104]", "src_tdata[105]", "src_tdata[106]", "src_tdata[107]", "src_tdata[108]", "src_tdata[109]",
+         "src_tdata[110]", "src_tdata[111]", "src_tdata[112]", "src_tdata[113]", "src_tdata[114]", "src_tdata[115]",
+         "src_tdata[116]", "src_tdata[117]", "src_tdata[118]", "src_tdata[119]", "src_tdata[120]", "src_tdata[121]",
+         "src_tdata[122]", "src_tdata[123]", "src_tdata[124]", "src_tdata[125]", "src_tdata[126]", "src_tdata[127]"]
+reason = "the interface specification leaves bits 250:241 of every luma beat and bits 127:80 of every source beat unused, and the engine ignores them"
+
 # Reset synchronizers
 [[crossing]]
 scheme = "reset"
