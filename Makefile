@@ -11,6 +11,7 @@ GRADE_DIR   ?= build/grade
 SDC_HELPER_DIR ?= /opt/signoff
 SIGNOFF_CONFIG ?= signoff/pce.toml
 SIGNOFF_CORES  ?= 4
+PYTHON_EXE     ?= python3
 
 # Kit views: slow corner in three flavours, then the macros
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
