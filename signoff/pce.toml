@@ -66,9 +66,9 @@ reason = "each reset pin is synchronized by two flops in the core and in the rin
 # Test mode bypasses the reset synchronizers
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n", "scan_en"]
+from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets and scan_en with the shift clocks, and holds the resets inactive while it shifts"
+reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets with the shift clocks and holds them inactive while it shifts; scan_en has input delays in the shift mode and is timed as synchronous"
 
 # Ring-to-core handshake: four-phase request and acknowledge
 [[crossing]]

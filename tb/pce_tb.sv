@@ -207,6 +207,7 @@ module pce_tb;
   logic [2:0] core_reset_pipe = '0;
   logic [2:0] ring_reset_pipe = '0;
   bit core_reset_seen = 0;
+  bit ring_reset_seen = 0;
   bit ready_forbidden = 1;
   bit sb_start_forbidden = 0;
   bit src_first_forbidden = 0;
@@ -844,10 +845,12 @@ module pce_tb;
     ring_reset_pipe = {ring_reset_pipe[1:0], !ring_rst_n};
     ring_down = !ring_rst_n || ring_reset_pipe != 0;
 
+    // The ring's outputs are undefined until its first reset has acted, as the core's are
+    if (ring_was_in_reset) ring_reset_seen = 1;
     if (ring_was_in_reset) begin
       ring_lose_inside();
       if (ring_out !== 8'h00) fail($sformatf("ring_out 0x%02h during ring reset", ring_out));
-    end else begin
+    end else if (ring_reset_seen) begin
       ring_check_output(ring_out);
       ring_expect_input(sampled_in, sampled_pkt, sampled_index);
     end
