@@ -56,6 +56,13 @@ names = ["luma_data[241]", "luma_data[242]", "luma_data[243]", "luma_data[244]",
          "src_tdata[122]", "src_tdata[123]", "src_tdata[124]", "src_tdata[125]", "src_tdata[126]", "src_tdata[127]"]
 reason = "the interface specification leaves bits 250:241 of every luma beat and bits 127:80 of every source beat unused, and the engine ignores them"
 
+# The cost lanes' residual registers are two-dimensional: the final netlist names each bit by both
+# indices and the RTL as the rtl check reads it by one flat index, so that check pairs none of them.
+# make equiv-final proves the final netlist equal to the RTL, these registers included.
+[[retimed]]
+registers = ["g_lane*.u_cost_lane.residual_q"]
+reason = "named by two indices in the netlist and one flat index in the RTL as read, so unpaired; the equivalence check of the final netlist covers them"
+
 # Reset synchronizers
 [[crossing]]
 scheme = "reset"
