@@ -179,7 +179,7 @@ VIEWS_DIR   = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
 SIGNOFF_ONLY ?=
 
-.PHONY: eco final signoff routed-checks equiv-final final-picture
+.PHONY: eco final signoff routed-checks equiv-final final-picture check-final
 
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
@@ -242,10 +242,15 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) --no-print-directory checks checks-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
 
-# The routed design's checks in CI: macros, supplies, routes, constraints and slack
-ROUTED_CHECKS = macros,grid,routing,constrained,sdc,exceptions,slack
+# The routed design's checks in CI: sign-off's checks of macros, supplies, routes and constraints,
+# and the flow's own slack of the final design at both corners against signoff/pending. Sign-off's
+# slack check takes over an hour at this size, so it runs with make signoff alone.
+ROUTED_CHECKS = macros,grid,routing,constrained,sdc,exceptions
 routed-checks: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/routed --only $(ROUTED_CHECKS)
+
+check-final: $(FINAL_DEF)
+	python3 scripts/check_placed.py --stage final $(FINAL_DIR)/summary.rpt
 
 # The project's checks read the final layout
 ROUTED_DEF   = $(INPUT_DIR)/final/$(DESIGN).def

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed slack against zero, with open items taken from signoff/pending."""
+"""Slack of a stage against zero, with open items taken from signoff/pending."""
 import argparse
 import os
 import re
@@ -18,15 +18,17 @@ def read_pending(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("summary", help="summary.rpt of the placement stage")
+    parser.add_argument("summary", help="summary.rpt of the stage")
+    parser.add_argument("--stage", default="placed", help="the stage's name in the summary and in pending keys")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
     text = open(args.summary).read()
     failures = 0
-    for key, kind in (("placed_setup", "setup"), ("placed_hold", "hold")):
-        match = re.search(rf"placed: {kind} WNS (-?[0-9.]+) ps, TNS (-?[0-9.]+) ps", text)
+    for kind in ("setup", "hold"):
+        key = f"{args.stage}_{kind}"
+        match = re.search(rf"{args.stage}: {kind} WNS (-?[0-9.]+) ps, TNS (-?[0-9.]+) ps", text)
         if not match:
             print(f"FAIL no {kind} slack in {args.summary}")
             failures += 1
@@ -43,7 +45,7 @@ def main():
         else:
             print("FAIL " + message)
             failures += 1
-    print(f"check_placed: {failures} failures")
+    print(f"check_placed: {args.stage}, {failures} failures")
     return 1 if failures else 0
 
 

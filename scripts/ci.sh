@@ -56,7 +56,7 @@ if [ $flow_ok -eq 1 ]; then
   routed_job=$!
   ( make_step equiv-final > build/ci/equiv-final.log 2>&1; echo $? > build/ci/equiv-final.status ) &
   equiv_job=$!
-  for step in check-placed check-floorplan check-floorplan-bad checks checks-bad; do
+  for step in check-placed check-final check-floorplan check-floorplan-bad checks checks-bad; do
     make_step $step > build/ci/$step.log 2>&1
     settle $step $?
     cat build/ci/$step.log | grep -E "^(FAIL|OPEN)" | head -20
