@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow. Slack is at the slow corner with the grade
 derates and the 21 ps setup uncertainty, from estimated placement parasitics
-unless the stage says otherwise. Area is the placed cell area without fill.
+unless the stage says otherwise; routed figures are the flow's own timing on
+extracted parasitics, with hold at both corners. Cells and utilization leave
+out fill.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +54,25 @@ unless the stage says otherwise. Area is the placed cell area without fill.
      - not routed
      - 264,275
      - 75.1%
+   * - `route-l4-bringup <route-l4-bringup.rst>`_
+     - 4909edf
+     - 4
+     - GDS, second pass
+     - +0.6
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 274,904
+     - 77.5%
+   * - `signoff-l4 <signoff-l4.rst>`_
+     - 0b97232
+     - 4
+     - GDS, full sign-off
+     - -29.7
+     - -2.76
+     - +7.7
+     - 0
+     - 0
+     - 277,137
+     - 77.8%
