@@ -125,7 +125,10 @@ What each miss is, and what was done about it:
   the seed-dependent latency miss, listed as ``intra_latency_seeds``.
 * ``gatesim``: every run failed from its random starts, because the bench
   checked ``ring_out`` before the ring's first reset had acted. The bench
-  skips those cycles since fa0d4dd, as it did for the core already.
+  skips those cycles since fa0d4dd, as it did for the core already. A
+  rerun of the check alone on the same netlists
+  (``signoff run signoff/pce.toml --only gatesim``, 1,701 s) then passed
+  22 of 22 items.
 * ``crossings``: ``rst_n`` reaches ``core_rst`` through the test-mode
   bypass, which synthesis maps into one OA222 with ``test_mode`` and the
   synchronizer's output, so the check takes ``core_rst`` for the first

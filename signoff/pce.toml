@@ -3,6 +3,9 @@
 include = "signoff/pce.limits.toml"
 design = "design.json"
 
+# The timing audit of the slow corner ran past its 60 minutes at 277,000 cells
+patience = 3
+
 # The build folder; -D build=FOLDER judges another build of the same sources
 [vars]
 build = "build/pce"

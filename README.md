@@ -65,7 +65,14 @@ from a run:
   writes, whose part-select bases came from a run-time slot.
 
 A later RTL change needs such a reason too, from a report, a review finding
-or a failing test, and it restarts the flow from synthesis.
+or a failing test, and it restarts the flow from synthesis. The bench
+changed after the freeze (fa0d4dd) to skip the ring's outputs before its
+first reset, which the gate-level runs from random starts needed.
+
+Coverage is not yet in CI. In run signoff-l4 the coverage check could not
+measure, because its build of the latency run missed 48 cycles (51), the
+same seed-dependent miss that `intra_latency_seeds` lists. It joins CI once
+that run passes there.
 
 ## Own checks
 
