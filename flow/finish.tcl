@@ -10,6 +10,13 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# Stop on a supply that is not in one piece with every pin on it
+foreach supply {VDD VSS} {
+  if {![check_power_grid -net $supply]} {
+    error "final: the $supply grid is not connected"
+  }
+}
+
 # Save before extraction, which drops the router's patches
 write_db $out/$design.odb
 write_def $out/$design.def

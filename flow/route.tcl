@@ -33,7 +33,8 @@ puts "route: [check_antennas -report_file $out/antenna_global.rpt] antenna fault
 # Route in detail
 detailed_route -output_drc $out/drc.rpt -droute_time_limit $route_time_limit -verbose 1
 puts "route: [check_antennas -report_file $out/antenna.rpt] antenna faults after detailed routing"
-puts "route: [check_wiring] wiring faults"
+set wiring_faults [check_wiring]
+puts "route: $wiring_faults wiring faults"
 global_connect
 
 # Save before extraction, which drops the router's patches
@@ -44,3 +45,12 @@ write_def $out/$design.def
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 puts "route: after detailed routing, extracted"
 report_stage route
+
+# Stop on what the router left: a marker in its report, or an open or dangling wire
+set report [open $out/drc.rpt]
+set markers [regexp -all {violation type:} [read $report]]
+close $report
+puts "route: $markers router violations"
+if {$markers > 0 || $wiring_faults > 0} {
+  error "route: $markers router violations and $wiring_faults wiring faults are left"
+}

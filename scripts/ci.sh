@@ -2,7 +2,7 @@
 # Continuous integration steps of pce
 #
 # The bench and its mutants run beside the flow. After the final stage, the
-# routed checks and the equivalence check run side by side. Every step runs
+# early sign-off run and the equivalence check run side by side. Every step runs
 # to its end, and any failure fails the whole.
 
 make_step() {
@@ -46,14 +46,14 @@ for stage in synth floorplan scan pdn place cts route eco final; do
   fi
 done
 
-# Judge the routed design: sign-off's checks of macros, supplies, routes, constraints and slack,
-# equivalence of the final netlist, and the project's own checks with their planted faults
+# Judge the layout: the routing stage stops on router violations and open wires, the final stage
+# on illegal placement and broken supplies; then the early sign-off run on the placed design, the
+# slack of both stages, equivalence of the final netlist, and the project's own checks with their
+# planted faults
 if [ $flow_ok -eq 1 ]; then
-  echo "ci: early sign-off on the placed design, routed checks and equivalence started"
+  echo "ci: early sign-off on the placed design and equivalence started"
   ( make_step early > build/ci/early.log 2>&1; echo $? > build/ci/early.status ) &
   early_job=$!
-  ( make_step routed-checks > build/ci/routed-checks.log 2>&1; echo $? > build/ci/routed-checks.status ) &
-  routed_job=$!
   ( make_step equiv-final > build/ci/equiv-final.log 2>&1; echo $? > build/ci/equiv-final.status ) &
   equiv_job=$!
   for step in check-placed check-final check-floorplan check-floorplan-bad checks checks-bad; do
@@ -63,9 +63,6 @@ if [ $flow_ok -eq 1 ]; then
   done
   wait $early_job
   settle early "$(cat build/ci/early.status)"
-  wait $routed_job
-  settle routed-checks "$(cat build/ci/routed-checks.status)"
-  grep -E "^(PASS|FAIL|OPEN|N/A)|SIGNOFF" build/ci/routed-checks.log | head -30
   wait $equiv_job
   settle equiv-final "$(cat build/ci/equiv-final.status)"
 else

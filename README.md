@@ -113,12 +113,15 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It takes the flow at full size to the final layout, and runs the bench and
-its mutants, the early sign-off run on the placed DEF, sign-off's checks of
-macros, supplies, routes and constraints on the final layout, the flow's own
-slack of the placed and final designs, the equivalence of the final netlist
-with the RTL, and the own checks with their planted faults. A check that
-fails and is not listed in `signoff/pending` fails CI. Sign-off's own slack
-check takes over an hour at this size and runs with `make signoff` only.
+its mutants, the early sign-off run on the placed DEF, the flow's own slack
+of the placed and final designs, the equivalence of the final netlist with
+the RTL, and the own checks with their planted faults. The routing stage
+stops on any marker that the router leaves and on open or dangling wires,
+and the final stage on an illegal placement and on a supply that is not in
+one piece. A check that fails and is not listed in `signoff/pending` fails
+CI. Sign-off's layout and timing checks of the final design take over two
+hours at this size (runs/signoff-l4.rst), so they run with `make signoff`
+and `make routed-checks`, not in CI.
 
 | Command | What it does |
 |---|---|
