@@ -109,11 +109,19 @@ at SS, TT and FF. Its lines, with the reasons that it gave for each miss:
    FAIL  slack        32 of 36 items passed, 4532 s
    PASS  corners      11 of 11 items passed, 4547 s
    FAIL  rtl          5 of 6 items passed, 4629 s
+   ERROR sdc          0 of 1 items passed, 8331 s
+   ERROR exceptions   0 of 1 items passed, 8331 s
+   ERROR constrained  0 of 1 items passed, 8331 s
+   ERROR clocks       0 of 1 items passed, 8331 s
+   PASS  macros       15 of 15 items passed, 8338 s
+   PASS  power        4 of 4 items passed, 9521 s
 
-At the time of this record the run had not ended: macros, routing, power,
-ir, clocks, sdc, constrained, exceptions, goals, faults and record had not
-reported, while sign-off's own cross-check of the slow corner's timing
-ran on.
+At the time of this record, 3 h 00 min into the run, routing, ir, levels,
+goals, faults and record had not reported. The checks that need sign-off's
+timing audit of the slow corner (clocks, constrained, exceptions and sdc)
+stopped when that audit passed its 60 minutes, and ``patience
+= 3`` is set for the next run. The early run on the placed DEF judges
+constrained, exceptions and sdc and passes them.
 
 What each miss is, and what was done about it:
 
@@ -144,6 +152,7 @@ What each miss is, and what was done about it:
 * ``electrical``: the first buffer of ``test_mode`` (a BUFx2) drives its
   net with a 74 ps edge. The flow holds ``test_mode`` by case analysis, so
   its repairs see no edge there.
+* ``clocks``, ``constrained``, ``exceptions``, ``sdc``: not judged, as above.
 * ``slack``: setup at SS in the functional mode, -26.7 ps over 226
   endpoints (TNS -1.53 ns), on the lane-to-reduction paths that the flow
   also shows at -29.7 ps. Hold in the shift mode, -21 ps at SS from

@@ -17,7 +17,10 @@ under a ten-year ageing grade.
 The design is **not signed off**. It is routed, filled and merged to GDS,
 and the full sign-off run of `signoff/pce.toml` in both modes at SS, TT and
 FF is recorded in [runs/signoff-l4.rst](runs/signoff-l4.rst). DRC, LVS,
-placement, grid, equivalence, bench, design, size and corners pass. Setup
+placement, grid, macros, power, equivalence, bench, design, size, parasitics
+and corners pass. The checks behind sign-off's timing audit (clocks, sdc,
+constrained, exceptions) timed out, and routing, ir and the project checks
+had not reported when the run was recorded. Setup
 at SS misses by 26.7 ps, shift-mode hold by 21 ps on one reset input, and
 the gate-level runs, one reset crossing, one slew and the unread beat bits
 failed; each has its cause and fix or pending row in the run record. The
