@@ -163,3 +163,16 @@ What each miss is, and what was done about it:
   RTL as the check reads it by one, and 978 registers that they feed then
   differ. The equivalence check of the final netlist proves it equal to the
   RTL, so these registers are listed under ``[[retimed]]`` since this run.
+
+CI
+--
+
+``make ci`` ran in a clean clone of commit 093d650 with 3 threads: every
+flow stage from synthesis to the final layout, check-placed, check-final,
+check-floorplan and its planted faults, the own checks and their planted
+faults, the early sign-off run (placement, constrained, exceptions, sdc)
+and the equivalence of the final netlist passed, and the placed and final
+slack agreed with this run's. Its function step was spoiled by an earlier
+start in the same folder; ``make function`` alone at commit da3fcff then
+passed design, bench and mutants (2 of 2). The CI script of da3fcff, which
+no longer runs sign-off's routed checks, was not run to its end.
