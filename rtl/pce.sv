@@ -187,16 +187,27 @@ module pce #(
   );
 
   // Bypass the synchronizers in test mode, then register each reset once
-  // more. The register keeps the bypass mux apart from the reset logic that
-  // it feeds, so that synthesis cannot merge the raw pin into that logic.
+  // more. Each bypass term is a kept wire that test_mode gates on its own,
+  // so that with test_mode low it is constant and no reset pin reaches a
+  // register other than a synchronizer's first stage. Without the keep,
+  // synthesis merged pin, test_mode and synchronizer output into one gate
+  // whose redundant term still led from the pin (crossing check, run
+  // signoff-l4).
+  (* keep *) logic core_rst_bypass;
+  (* keep *) logic ring_rst_bypass;
+
+  assign core_rst_bypass = test_mode & ~rst_n;
+  assign ring_rst_bypass = test_mode & ~ring_rst_n;
+
+  // The register keeps the bypass apart from the reset logic that it feeds
   always_ff @(posedge clk) begin
-    core_rst <= test_mode ? ~rst_n : core_rst_sync;
-    ring_rst_core <= test_mode ? ~ring_rst_n : ring_rst_core_sync;
+    core_rst <= core_rst_bypass | (~test_mode & core_rst_sync);
+    ring_rst_core <= ring_rst_bypass | (~test_mode & ring_rst_core_sync);
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_rst <= test_mode ? ~ring_rst_n : ring_rst_sync;
-    core_rst_ring <= test_mode ? ~rst_n : core_rst_ring_sync;
+    ring_rst <= ring_rst_bypass | (~test_mode & ring_rst_sync);
+    core_rst_ring <= core_rst_bypass | (~test_mode & core_rst_ring_sync);
   end
 
   // Scan chains are stitched in the layout
