@@ -20,7 +20,10 @@ if {!$scan_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
 # Hold test_mode low, because only the tester raises it to bypass the reset synchronizers.
-set_case_analysis 0 [get_ports test_mode]
+# The layout flow leaves test_mode free as well, so that its repairs buffer the net for its slew.
+if {!$scan_free} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # Drive and load every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -94,13 +97,13 @@ set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$outside -max 276 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
-# Scan enable in the layout flow alone. It changes only between shift and capture, at the 10 ns
-# shift clock, so its setup is bounded by the shift period less the tester's 4 ns, while its hold is
-# checked at the core clock's edges as in the shift mode.
+# Scan enable and test mode in the layout flow alone. Each changes only between shift and capture,
+# or between test and mission, at the 10 ns shift clock, so its setup is bounded by the shift period
+# less the tester's 4 ns, while its hold is checked at the core clock's edges as in the shift mode.
 if {$scan_free} {
-    set_input_delay {*}$outside -max 276 [get_ports scan_en]
-    set_input_delay {*}$outside -min 0 [get_ports scan_en]
-    set_max_delay 6000 -from [get_ports scan_en]
+    set_input_delay {*}$outside -max 276 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+    set_max_delay 6000 -from [get_ports {scan_en test_mode}]
 }
 
 # Configuration ring on ring_clk
@@ -118,13 +121,20 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[16]}]
 # Leave the scan enable's paths into ring_clk registers to the shift mode, which times them against
 # ring_clk. Through the bound between the clocks they would get no credit for the core's clock tree.
 if {$scan_free} {
-    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+    set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 }
 
 # Asynchronous resets
 # Bound rst_n and ring_rst_n to one core period and drop their hold checks. Both pins are asynchronous and reach only the first stages of two-flop synchronizers, in both domains, so the bound just keeps the wires short.
 set_max_delay 689 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+if {!$scan_free} {
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+} else {
+    # The layout flow checks their hold as the shift mode does, where the tester drives both resets
+    # from the shift clocks with no delay, so that its repairs see those paths too.
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {rst_n ring_rst_n}]
+    set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports {rst_n ring_rst_n}]
+}
 
 # Crossings between clk and ring_clk
 # Bound ring-to-core paths to one core period and drop their hold checks. The clocks are asynchronous, and every such path is the handshake request into its synchronizer or command data that is held until the synchronized request has been seen.
