@@ -123,11 +123,14 @@ proc read_corner_stage {stage} {
 # Clock tree
 set clock_estimate_layer M5
 set clock_skew_limit     30
-# Short tree nets, since routed leaf wires on M2 to M5 slowed the edges past 40 ps on nets over 100 um
-set clock_buffer_distance  40
+# Tree nets of at most 50 um: at 40 um the tree was a level deeper (insertion about 430 ps at SS), and
+# the grade's late clock derate on that depth cost the lane-to-reduction paths about 15 ps more than
+# at 50 um, while nets over 100 um had slowed the edges past 40 ps
+set clock_buffer_distance  50
 set clock_cluster_diameter 30
-# Aim below the 40 ps limit at the registers, since routed leaves came out up to 15 ps slower than estimated
-set clock_sink_slew        25
+# Aim below the 40 ps limit at the registers, since routed leaves came out up to 15 ps slower than
+# estimated; an aim of 30 ps with 50 um nets left nine clock pins up to 1 ps over the limit
+set clock_sink_slew        28
 set macro_clock_pin      clk
 set macro_clock_lead     40
 set macro_clock_reach    40.0

@@ -68,7 +68,13 @@ from a run:
   writes, whose part-select bases came from a run-time slot.
 
 A later RTL change needs such a reason too, from a report, a review finding
-or a failing test, and it restarts the flow from synthesis. The bench
+or a failing test, and it restarts the flow from synthesis. Since the
+freeze:
+
+* 382a724: the crossing check of run signoff-l4 found `rst_n` reaching
+  `core_rst` through a gate that synthesis had merged from the test-mode
+  bypass. Each bypass term is now a kept wire, so that `test_mode` low
+  makes it constant. The bench
 changed after the freeze (fa0d4dd) to skip the ring's outputs before its
 first reset, which the gate-level runs from random starts needed.
 
