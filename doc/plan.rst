@@ -172,13 +172,23 @@ the intra modes of the area's chroma blocks are costed during the area's own
 beats (four beats for an 8x8 area, eight for a pair area) from node registers
 loaded ahead of the node.
 
-The scheduler keeps two sets of node registers. Either set takes the next
-node in walk order as soon as it is free, that is, once its own node has
-ended and the node's last area has left the CfL issue. A node that ends
-without areas therefore hands its set on at once, and the node after it is
-read while the lanes still cost the previous node's last area. While no area
-waits, the lanes cost the blocks of the loaded nodes that have not ended, the
-earlier node first and within a node the 8x4 and 4x8 blocks first.
+The scheduler keeps three sets of node registers. A set takes the next node
+in walk order as soon as it is free, that is, once its own node has ended and
+the node's last area has left the CfL issue. A node that ends without areas
+therefore hands its set on at once, and the node after it is read while the
+lanes still cost the previous node's last area. While no area waits, the
+lanes cost the blocks of the loaded nodes that have not ended, in the order in
+which the nodes were loaded, and within a node the 8x4 and 4x8 blocks first.
+
+Three sets are needed at four lanes. With two, a node that follows a node
+without areas is read only after the last area of the node before them has
+left the CfL issue. Its first area can come 40 to 70 cycles later, which does
+not cover the loading (about 14 cycles) and the 16 predictor calls of each
+8x4 or 4x8 block ranked ahead of the area's own. The area then waits for its
+block, and the ``test=latency`` run gave 51 to 61 cycles on six of its seeds
+1 to 12. With three sets the next two nodes are read and costed ahead, and
+the same run gives 47 cycles on each of these seeds. The third set adds about
+1,850 flip-flops.
 
 A full 16x16 node carries 20 chroma evaluations of 4x4 blocks: twelve 8x8
 areas and four pair areas of two blocks. Its lane work is 312 intra

@@ -76,7 +76,7 @@ module evaluation_scheduler #(
   output logic                 issue_first,
   output logic                 issue_last,
   output logic                 issue_two_block,
-  output logic [3:0]           issue_block,
+  output logic [4:0]           issue_block,
   output logic                 issue_plane,
   output logic                 issue_half,
   output logic [1:0]           issue_window,
@@ -89,7 +89,7 @@ module evaluation_scheduler #(
   output logic                 area_two_block,
   output logic [3:0]           area_y_mode,
   output logic [22:0]          area_luma,
-  output logic [3:0]           area_block,
+  output logic [4:0]           area_block,
   input  logic                 area_ready,
 
   input  logic                 cache_valid,
@@ -101,6 +101,7 @@ module evaluation_scheduler #(
   localparam int WINDOWS = (13 + LANES - 1) / LANES;
   localparam int CFL_WINDOWS = 16 / LANES;
   localparam int LEAD = INTRA_LATENCY + 1;
+  localparam int SETS = 3;
 
   localparam logic [1:0] KIND_OPEN = 2'd0;
   localparam logic [1:0] KIND_READY = 2'd1;
@@ -244,43 +245,44 @@ module evaluation_scheduler #(
 
   // Intra sequencer state, declared ahead of the node sets that it holds
   logic       seq_active;
-  logic       seq_set;
+  logic [1:0] seq_set;
   logic       intra_call;
-  logic       call_set;
+  logic [1:0] call_set;
   logic       operands_busy;
-  logic       operands_set;
+  logic [1:0] operands_set;
 
   // Node sets
-  logic [639:0] set_int [2][2];
-  logic [79:0]  set_above [2][2];
-  logic [79:0]  set_left [2][2];
-  logic [9:0]   set_corner [2][2];
-  logic [1:0]   set_state [2];
-  logic         set_ended [2];
-  logic [15:0]  set_node [2];
-  logic [7:0]   set_costed [2];
-  logic         set_col0 [2];
-  logic [1:0]   col0_fix;
-  logic         col0_abort;
-  logic [11:0]  last_sb;
-  logic         last_seen;
-  logic         last_col0;
-  logic [9:0]   set_dc [2][8][2];
-  logic         set_free [2];
+  logic [639:0]    set_int [SETS][2];
+  logic [79:0]     set_above [SETS][2];
+  logic [79:0]     set_left [SETS][2];
+  logic [9:0]      set_corner [SETS][2];
+  logic [1:0]      set_state [SETS];
+  logic            set_ended [SETS];
+  logic [15:0]     set_node [SETS];
+  logic [7:0]      set_costed [SETS];
+  logic            set_col0 [SETS];
+  logic [1:0]      set_order [SETS];
+  logic [SETS-1:0] col0_fix;
+  logic            col0_abort;
+  logic [11:0]     last_sb;
+  logic            last_seen;
+  logic            last_col0;
+  logic [9:0]      set_dc [SETS][8][2];
+  logic [SETS-1:0] set_free;
 
   // A set is not reloaded under a block costing in progress
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < SETS; s++) begin
       set_free[s] = (set_state[s] == SET_FREE || (set_state[s] == SET_LOADED && set_ended[s]))
-                    && !(seq_active && seq_set == 1'(s))
-                    && !(operands_busy && operands_set == 1'(s));
+                    && !(seq_active && seq_set == 2'(s))
+                    && !(operands_busy && operands_set == 2'(s));
     end
   end
 
   // Source read port and response order
   typedef struct packed {
     logic       inter;
-    logic       set;
+    logic [1:0] set;
     logic [3:0] slot;
     logic       last;
   } read_t;
@@ -303,22 +305,31 @@ module evaluation_scheduler #(
   assign request_space = (!srd_valid || srd_ready) && (read_outstanding + 4'(srd_valid && !srd_ready)) < 4'd7;
 
   // Head job decode
-  logic        head_open;
-  logic        head_end;
-  logic        head_cfl;
-  logic [15:0] head_node;
-  logic        head_set;
-  logic        head_held;
-  logic        head_loaded;
+  logic            head_open;
+  logic            head_end;
+  logic            head_cfl;
+  logic [15:0]     head_node;
+  logic [SETS-1:0] head_match;
+  logic [1:0]      head_set;
+  logic            head_held;
+  logic            head_loaded;
 
   assign head_open = head_valid && head.kind == KIND_OPEN;
   assign head_end = head_valid && head.kind == KIND_END;
   assign head_cfl = head_valid && head.kind == KIND_READY && !head.inter;
   assign head_node = node_of(head);
-  // Either set can hold any node, so find the head's node by its number
-  assign head_set = set_node[1] == head_node;
-  assign head_held = set_node[0] == head_node || set_node[1] == head_node;
-  assign head_loaded = head_held && set_state[head_set] == SET_LOADED;
+
+  // Any set can hold any node, so find the head's node by its number
+  always_comb begin
+    head_set = 2'd0;
+    head_loaded = 1'b0;
+    for (int s = 0; s < SETS; s++) begin
+      head_match[s] = set_node[s] == head_node;
+      if (head_match[s]) head_set = 2'(s);
+      if (head_match[s] && set_state[s] == SET_LOADED) head_loaded = 1'b1;
+    end
+    head_held = head_match != '0;
+  end
 
   // Node loader
   logic [15:0] load_next;
@@ -327,8 +338,8 @@ module evaluation_scheduler #(
   logic [3:0]  load_slot;
   logic        load_start;
   logic [15:0] load_target;
-  logic        load_set;
-  logic        load_set_q;
+  logic [1:0]  load_set;
+  logic [1:0]  load_set_q;
   logic        demand;
   logic        load_grant;
   logic [3:0]  load_slot_next;
@@ -336,7 +347,7 @@ module evaluation_scheduler #(
   logic [2:0]  load_nbx;
   logic [2:0]  load_nby;
 
-  assign demand = head_open && !head_held && (set_free[0] || set_free[1]);
+  assign demand = head_open && !head_held && set_free != '0;
 
   // Readability is checked a cycle ahead, for the superblock that was the target then
   logic [11:0] checked_sb;
@@ -359,8 +370,11 @@ module evaluation_scheduler #(
     load_target = load_next;
     if (demand) load_target = head_node;
     // Load into whichever set frees first, so that a node that ends without areas hands its set on at once
-    load_set = !set_free[0];
-    load_start = !loading && set_free[load_set] && checked_readable && checked_sb == load_target[15:4]
+    load_set = 2'd0;
+    for (int s = SETS - 1; s >= 0; s--) begin
+      if (set_free[s]) load_set = 2'(s);
+    end
+    load_start = !loading && set_free != '0 && checked_readable && checked_sb == load_target[15:4]
                  && !(head_end && node_of(head) == load_target);
   end
 
@@ -523,41 +537,47 @@ module evaluation_scheduler #(
   assign refill_bank = operands_bank;
 
   // Intra sequencer: blocks of the next area first, then every block of the loaded node sets while no area waits
-  logic [2:0] seq_block;
-  logic       seq_background;
-  logic       seq_abort;
-  logic       seq_pause;
-  logic       seq_half;
-  logic       seq_plane;
-  logic [1:0] seq_window;
-  logic [15:0] uncosted;
-  logic [3:0] background_pick;
-  logic       background_any;
-  logic       focus_set;
-  logic [2:0] call_block;
-  logic       call_half;
-  logic       call_plane;
-  logic [1:0] call_window;
-  logic       call_first;
-  logic       call_last;
-  logic       call_pending;
-  logic       call_two;
-  logic       lanes_free_later;
-  logic [4:0] cfl_left;
+  logic [2:0]        seq_block;
+  logic              seq_background;
+  logic              seq_abort;
+  logic              seq_pause;
+  logic              seq_half;
+  logic              seq_plane;
+  logic [1:0]        seq_window;
+  logic [8*SETS-1:0] uncosted;
+  logic [1:0]        background_set;
+  logic [2:0]        background_block;
+  logic              background_any;
+  logic [2:0]        call_block;
+  logic              call_half;
+  logic              call_plane;
+  logic [1:0]        call_window;
+  logic              call_first;
+  logic              call_last;
+  logic              call_pending;
+  logic              call_two;
+  logic              lanes_free_later;
+  logic [4:0]        cfl_left;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < SETS; s++) begin
       for (int b = 0; b < 8; b++) begin
         uncosted[8*s + b] = set_state[s] == SET_LOADED && !set_ended[s] && !set_costed[s][b];
       end
     end
-    background_any = uncosted != 16'd0;
-    background_pick = 4'd0;
+    background_any = uncosted != '0;
+    background_set = 2'd0;
+    background_block = 3'd0;
     // Rank the 8x4 and 4x8 blocks first, because only their two-block areas lack the time to cost on demand
-    for (int i = 15; i >= 0; i--) begin
-      logic [3:0] index;
-      index = {1'(i >> 3) ^ focus_set, !i[2], i[0], i[1]};
-      if (uncosted[index]) background_pick = index;
+    for (int i = 8 * SETS - 1; i >= 0; i--) begin
+      logic [1:0] set;
+      logic [2:0] block;
+      set = set_order[i / 8];
+      block = {!i[2], i[0], i[1]};
+      if (uncosted[{set, block}]) begin
+        background_set = set;
+        background_block = block;
+      end
     end
   end
 
@@ -569,7 +589,7 @@ module evaluation_scheduler #(
   assign expected_col0 = (last_seen && last_sb == load_target[15:4]) ? last_col0 : load_target[15:4] == 12'd0;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < SETS; s++) begin
       col0_fix[s] = set_state[s] != SET_FREE
                     && ((head_valid && head.sb == set_node[s][15:4] && head.col0 != set_col0[s])
                         || (last_seen && last_sb == set_node[s][15:4] && last_col0 != set_col0[s]));
@@ -585,12 +605,12 @@ module evaluation_scheduler #(
   logic       seq_first;
   logic       select_demand;
   logic       select_background;
-  logic       select_set;
+  logic [1:0] select_set;
 
   always_comb begin
     select_demand = operands_valid && !operands_costed && set_state[operands_set] == SET_LOADED;
     select_background = background_any && !operands_valid;
-    select_set = select_demand ? operands_set : background_pick[3];
+    select_set = select_demand ? operands_set : background_set;
     seq_abort = seq_active && seq_background
                 && ((operands_valid && !operands_costed && !(seq_set == operands_set && seq_block == operands_block))
                     || set_ended[seq_set]);
@@ -612,23 +632,20 @@ module evaluation_scheduler #(
     if (rst) begin
       seq_active <= 1'b0;
       seq_first <= 1'b0;
-      seq_set <= 1'b0;
+      seq_set <= 2'd0;
       seq_block <= 3'd0;
       seq_half <= 1'b0;
       seq_plane <= 1'b0;
       seq_window <= 2'd0;
       seq_background <= 1'b0;
-      focus_set <= 1'b0;
     end else begin
-      // Focus on the earlier node of the two, whichever set holds it
-      focus_set <= set_node[1] - set_node[0] > 16'h7fff;
       // Never choose a block of a set whose loading starts now
       if (!seq_active && (select_demand || select_background) && !(load_start && load_set == select_set)) begin
         seq_active <= 1'b1;
         seq_first <= 1'b1;
         seq_background <= !select_demand;
         seq_set <= select_set;
-        seq_block <= select_demand ? operands_block : background_pick[2:0];
+        seq_block <= select_demand ? operands_block : background_block;
         seq_half <= 1'b0;
         seq_plane <= 1'b0;
         seq_window <= 2'd0;
@@ -701,7 +718,7 @@ module evaluation_scheduler #(
 
   // Predictor call pipeline, lanes take its output in the cycle it appears
   logic       call_valid_d [1:LEAD-1];
-  logic       call_set_d [1:LEAD-1];
+  logic [1:0] call_set_d [1:LEAD-1];
   logic [2:0] call_block_d [1:LEAD-1];
   logic       call_half_d [1:LEAD-1];
   logic       call_plane_d [1:LEAD-1];
@@ -757,11 +774,11 @@ module evaluation_scheduler #(
 
   // Source half for the lanes: the intra call's, or the CfL area's
   logic         lane_call;
-  logic         lane_call_set;
+  logic [1:0]   lane_call_set;
   logic [2:0]   lane_call_block;
   logic         lane_call_half;
   logic         lane_call_plane;
-  logic         source_set;
+  logic [1:0]   source_set;
   logic         source_plane;
   logic [2:0]   source_block;
   logic         source_half;
@@ -789,10 +806,10 @@ module evaluation_scheduler #(
   logic [1:0] next_group;
   logic       next_two;
 
-  logic select_set_q;
-  logic select_plane_q;
-  logic select_x_q;
-  logic select_y_q;
+  logic [1:0] select_set_q;
+  logic       select_plane_q;
+  logic       select_x_q;
+  logic       select_y_q;
 
   always_comb begin
     logic [4:0] rest;
@@ -865,7 +882,7 @@ module evaluation_scheduler #(
       issue_first <= 1'b0;
       issue_last <= 1'b0;
       issue_two_block <= 1'b0;
-      issue_block <= 4'd0;
+      issue_block <= 5'd0;
       issue_plane <= 1'b0;
       issue_half <= 1'b0;
       issue_window <= 2'd0;
@@ -898,7 +915,7 @@ module evaluation_scheduler #(
         issue_first <= go;
         issue_last <= cfl_loading_last;
         issue_two_block <= next_two;
-        issue_block <= {3'd0, next_group[0]};
+        issue_block <= {4'd0, next_group[0]};
         issue_plane <= next_group[1];
         issue_half <= next_half;
         issue_window <= next_window;
@@ -967,7 +984,7 @@ module evaluation_scheduler #(
       area_two_block <= inter_two;
       area_y_mode <= 4'd15;
       area_luma <= inter_luma_cost;
-      area_block <= 4'd0;
+      area_block <= 5'd0;
     end
   end
 
@@ -1001,7 +1018,7 @@ module evaluation_scheduler #(
       srd_bx <= inter_bx + {2'b00, inter_read_index && inter_shape == 3'd3};
       srd_by <= inter_by + {2'b00, inter_read_index && inter_shape == 3'd4};
       srd_left <= 1'b0;
-      srd_info <= '{inter: 1'b1, set: 1'b0, slot: {3'b000, inter_read_index}, last: inter_read_index || !inter_two};
+      srd_info <= '{inter: 1'b1, set: 2'd0, slot: {3'b000, inter_read_index}, last: inter_read_index || !inter_two};
     end
   end
 
@@ -1036,14 +1053,15 @@ module evaluation_scheduler #(
       load_next <= 16'd0;
       loading <= 1'b0;
       load_node <= 16'd0;
-      load_set_q <= 1'b0;
+      load_set_q <= 2'd0;
       load_slot <= 4'd0;
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < SETS; s++) begin
         set_state[s] <= SET_FREE;
         set_ended[s] <= 1'b0;
         set_node[s] <= 16'hffff;
         set_costed[s] <= 8'd0;
         set_col0[s] <= 1'b0;
+        set_order[s] <= 2'(s);
       end
       last_sb <= 12'd0;
       last_col0 <= 1'b0;
@@ -1065,6 +1083,16 @@ module evaluation_scheduler #(
         set_node[load_set] <= load_target;
         set_costed[load_set] <= 8'd0;
         set_col0[load_set] <= demand ? head.col0 : expected_col0;
+        // Move the set to the back of the load order, which the background costing follows
+        for (int r = 0; r < SETS - 1; r++) begin
+          logic behind;
+          behind = 1'b0;
+          for (int k = 0; k <= r; k++) begin
+            if (set_order[k] == load_set) behind = 1'b1;
+          end
+          set_order[r] <= behind ? set_order[r + 1] : set_order[r];
+        end
+        set_order[SETS - 1] <= load_set;
       end else if (load_grant) begin
         load_slot <= load_slot_next;
         loading <= !load_slot_last;
@@ -1073,8 +1101,8 @@ module evaluation_scheduler #(
         set_state[response.set] <= SET_LOADED;
       end
       if (head_end) begin
-        for (int s = 0; s < 2; s++) begin
-          if (set_node[s] == end_node && !(load_start && load_set == 1'(s))) begin
+        for (int s = 0; s < SETS; s++) begin
+          if (set_node[s] == end_node && !(load_start && load_set == 2'(s))) begin
             set_ended[s] <= 1'b1;
           end
         end
@@ -1086,8 +1114,8 @@ module evaluation_scheduler #(
         set_costed[call_set][call_block] <= 1'b1;
       end
       // Correct a wrong first-column guess and cost its left-edge blocks again
-      for (int s = 0; s < 2; s++) begin
-        if (col0_fix[s] && !(load_start && load_set == 1'(s))) begin
+      for (int s = 0; s < SETS; s++) begin
+        if (col0_fix[s] && !(load_start && load_set == 2'(s))) begin
           set_col0[s] <= !set_col0[s];
           for (int b = 0; b < 8; b++) begin
             if (left_edge(set_node[s], 3'(b))) set_costed[s][b] <= 1'b0;
@@ -1102,12 +1130,12 @@ module evaluation_scheduler #(
   // front end dropped writes whose part-select base came from the slot at run time.
   always_ff @(posedge clk) begin
     if (srd_rsp_valid && !response.inter) begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < SETS; s++) begin
         for (int p = 0; p < 2; p++) begin
           logic [159:0] block;
           block = p == 0 ? srd_rsp_u : srd_rsp_v;
           for (int q = 0; q < 4; q++) begin
-            if (response.set == 1'(s) && response.slot == 4'(q)) begin
+            if (response.set == 2'(s) && response.slot == 4'(q)) begin
               for (int r = 0; r < 4; r++) begin
                 for (int c = 0; c < 4; c++) begin
                   set_int[s][p][10*(8*(4*(q/2) + r) + 4*(q%2) + c) +: 10] <= block[10*(4*r+c) +: 10];
@@ -1116,18 +1144,18 @@ module evaluation_scheduler #(
             end
           end
           for (int h = 0; h < 2; h++) begin
-            if (response.set == 1'(s) && response.slot == 4'(4 + h)) begin
+            if (response.set == 2'(s) && response.slot == 4'(4 + h)) begin
               for (int c = 0; c < 4; c++) begin
                 set_above[s][p][10*(4*h + c) +: 10] <= block[10*(12+c) +: 10];
               end
             end
-            if (response.set == 1'(s) && response.slot == 4'(6 + h)) begin
+            if (response.set == 2'(s) && response.slot == 4'(6 + h)) begin
               for (int r = 0; r < 4; r++) begin
                 set_left[s][p][10*(4*h + r) +: 10] <= block[10*(4*r+3) +: 10];
               end
             end
           end
-          if (response.set == 1'(s) && response.slot == 4'd8) begin
+          if (response.set == 2'(s) && response.slot == 4'd8) begin
             set_corner[s][p] <= block[10*15 +: 10];
           end
         end
@@ -1138,7 +1166,7 @@ module evaluation_scheduler #(
   // DC values of the costed blocks
   always_ff @(posedge clk) begin
     if (issue_kind == ISSUE_INTRA && issue_window == 2'd0 && !issue_half) begin
-      set_dc[issue_block[3]][issue_block[2:0]][issue_plane] <= intra_out_dc;
+      set_dc[issue_block[4:3]][issue_block[2:0]][issue_plane] <= intra_out_dc;
     end
   end
 

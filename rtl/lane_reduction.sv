@@ -18,7 +18,7 @@ module lane_reduction #(
   input  logic                issue_first,
   input  logic                issue_last,
   input  logic                issue_two_block,
-  input  logic [3:0]          issue_block,
+  input  logic [4:0]          issue_block,
   input  logic                issue_plane,
   input  logic                issue_half,
   input  logic [1:0]          issue_window,
@@ -31,7 +31,7 @@ module lane_reduction #(
   input  logic                area_two_block,
   input  logic [3:0]          area_y_mode,
   input  logic [22:0]         area_luma,
-  input  logic [3:0]          area_block,
+  input  logic [4:0]          area_block,
   output logic                area_ready,
 
   output logic                cache_valid,
@@ -110,7 +110,7 @@ module lane_reduction #(
   logic       tag_first [1:LATENCY];
   logic       tag_last [1:LATENCY];
   logic       tag_two [1:LATENCY];
-  logic [3:0] tag_block [1:LATENCY];
+  logic [4:0] tag_block [1:LATENCY];
   logic       tag_plane [1:LATENCY];
   logic       tag_half [1:LATENCY];
   logic [1:0] tag_window [1:LATENCY];
@@ -153,7 +153,7 @@ module lane_reduction #(
   logic        context_bank [2];
   logic [3:0]  context_y_mode [2];
   logic [22:0] context_luma [2];
-  logic [3:0]  context_block [2];
+  logic [4:0]  context_block [2];
   logic [23:0] context_base [2];
   logic [17:0] context_su0 [2];
   logic [17:0] context_sv0 [2];
@@ -377,10 +377,10 @@ module lane_reduction #(
 
   // Finished block results, written to node store rows 128 + 2 * block
   logic [255:0] written_row;
-  logic [3:0]   written_block;
+  logic [4:0]   written_block;
   logic         written_valid;
   logic [1:0]   written_pending;
-  logic [15:0]  block_valid;
+  logic [23:0]  block_valid;
   logic         intra_row_send;
   logic         written_row_index;
 
@@ -390,7 +390,7 @@ module lane_reduction #(
     if (rst) begin
       written_valid <= 1'b0;
       written_pending <= 2'd0;
-      block_valid <= 16'd0;
+      block_valid <= 24'd0;
     end else begin
       if (issue_kind == ISSUE_INTRA && issue_first) begin
         block_valid[issue_block] <= 1'b0;
@@ -431,7 +431,7 @@ module lane_reduction #(
   logic         rows_wants_read;
   logic         setup_ns_read;
   logic [1:0]   ns_read_track [3];
-  logic [3:0]   rows_block;
+  logic [4:0]   rows_block;
 
   assign rows_block = context_block[rows_parity];
   assign rows_from_written = rows_state == ROWS_FETCH && rows_requested == 2'd0 && written_valid && written_block == rows_block;
@@ -953,10 +953,10 @@ module lane_reduction #(
       ns_req_row <= {1'b0, final_valid ? context_tag[final_parity] : inter_cost_area.tag};
       ns_req_wdata <= {104'd0, final_valid ? final_cost : inter_cost};
     end else if (intra_row_send) begin
-      ns_req_row <= {3'b100, written_block, written_row_index};
+      ns_req_row <= {2'b10, written_block, written_row_index};
       ns_req_wdata <= written_row_index ? written_row[255:128] : written_row[127:0];
     end else begin
-      ns_req_row <= {3'b100, rows_block, rows_requested[0]};
+      ns_req_row <= {2'b10, rows_block, rows_requested[0]};
       ns_req_wdata <= 128'd0;
     end
   end

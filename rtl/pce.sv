@@ -472,7 +472,7 @@ module pce #(
   logic                 issue_first;
   logic                 issue_last;
   logic                 issue_two_block;
-  logic [3:0]           issue_block;
+  logic [4:0]           issue_block;
   logic                 issue_plane;
   logic                 issue_half;
   logic [1:0]           issue_window;
@@ -484,7 +484,7 @@ module pce #(
   logic                 area_two_block;
   logic [3:0]           area_y_mode;
   logic [22:0]          area_luma;
-  logic [3:0]           area_block;
+  logic [4:0]           area_block;
   logic                 area_ready;
   logic                 cache_valid;
   logic                 cache_bank;
