@@ -69,7 +69,8 @@
       "+test=long_pred",
       "+test=source_ahead",
       "+test=enable",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=narrow_frame"
     ],
     "timescale": "1ns/1ps"
   },

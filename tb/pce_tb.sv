@@ -6,7 +6,7 @@
 //   latency       idle engine, source sent ahead, every area shape, first areas of nodes,
 //                 sparse nodes; FIGURE intra_latency_cycles (R1, R3, case 3)
 //   core_reset    core reset with predictions outstanding, access in the first cycle after,
-//                 stale beats dropped, tables reloaded (R6, R8)
+//                 stale beats dropped, tables reloaded, then a reset while the source streams (R6, R8)
 //   ring_reset    ring reset in mid-packet during traffic, access in the first cycle after,
 //                 configuration kept
 //   backpressure  random valid and ready on every port, long verdict stalls
@@ -21,6 +21,9 @@
 //   enable        enable cleared mid-stream, streams held at superblock boundaries, lambda
 //                 changed while disabled, pairing kept after enable (case 6)
 //   crossing      minimum-length core and ring resets swept across a command's crossing (case 5)
+//   narrow_frame  a frame one superblock wide, its luma started at stepped delays after the source;
+//                 then a superblock without areas walked ahead of its source, and one whose
+//                 left-column areas wait for theirs
 // Every run checks the four-state outputs after reset (R8) and holds scan_en and test_mode
 // at 0 (R11).
 
@@ -1160,6 +1163,18 @@ module pce_tb;
     return sb;
   endfunction
 
+  function automatic sb_c new_corner_superblock(bit frame_start);
+    sb_c sb = new();
+    walk_builder builder = new();
+    sb.serial = sb_serial++;
+    sb.frame_start = frame_start;
+    sb.col0 = 1;
+    stimulus::make_content(sb, null, 8);
+    builder.build_corner(sb, walk, area_serial);
+    last_generated = sb;
+    return sb;
+  endfunction
+
   task automatic queue_source(sb_c sb);
     sb.stream_position = stream.size();
     stream.push_back(sb);
@@ -1250,6 +1265,10 @@ module pce_tb;
   endtask
 
   // Runs
+
+  localparam int NARROW_SUPERBLOCKS = 16;
+  localparam int NARROW_DELAY_FIRST = 20;
+  localparam int NARROW_DELAY_STEP = 4;
 
   task automatic run_workload();
     sb_c sb;
@@ -1396,6 +1415,21 @@ module pce_tb;
     ring_read(REG_STATUS, value);
     drain();
     require(cover_stale_dropped == stale.size(), "stale beats after the reset taken and dropped");
+    // reset the core again while a superblock's source streams in
+    sb = new_superblock(0, 0);
+    queue_source(sb);
+    begin
+      longint limit = cycle + 5000;
+      while (src_beat < 100 && cycle < limit) @(posedge clk);
+    end
+    #0.1 require(src_tready === 1'b1, "source port ready as the core reset starts");
+    rst_n = 0;
+    luma_run = 0;
+    src_run = 0;
+    drop_core_state();
+    repeat (5) @(posedge ring_clk);
+    #0.1 rst_n = 1;
+    wait_cycles(100);
   endtask
 
   task automatic run_ring_reset();
@@ -1773,6 +1807,49 @@ module pce_tb;
     drain();
   endtask
 
+  // A frame one superblock wide, then a row whose superblocks are walked ahead of their source
+  task automatic run_narrow_frame();
+    sb_c sb;
+    sb_c empty_sb;
+    sb_c late_sb;
+    start_engine();
+    // Column-0 superblocks with the source complete before the luma, which starts a little later
+    // each time, so that the first area lands at every point of the engine's work on the node
+    walk.p_inter = 0;
+    walk.garbage = 0;
+    for (int k = 0; k < NARROW_SUPERBLOCKS; k++) begin
+      sb = new_corner_superblock(k == 0);
+      queue_source(sb);
+      while (!sb.src_complete) @(posedge clk);
+      wait_cycles(NARROW_DELAY_FIRST + NARROW_DELAY_STEP * k);
+      queue_luma(sb);
+      drain();
+    end
+    // new row: a superblock without areas, walked while its source is held back
+    walk = default_walk();
+    walk.p_children = 0;
+    walk.p_area8 = 0;
+    walk.p_pair = 0;
+    walk.p_inter = 0;
+    src_run = 0;
+    empty_sb = new_superblock(0, 1);
+    queue_superblock(empty_sb);
+    while (!empty_sb.luma_ended || node_expect.size() > 0) @(posedge clk);
+    wait_cycles(300);
+    require(!empty_sb.src_started, "walk without areas ended before its source started");
+    // then a superblock with areas on its left column, its luma well ahead of its source
+    walk = default_walk();
+    walk.p_inter = 0;
+    walk.p_left_area = 100;
+    late_sb = new_superblock(0, 0);
+    queue_superblock(late_sb);
+    wait_cycles(2000);
+    require(late_sb.luma_started, "luma of the next superblock taken while the source is held");
+    src_run = 1;
+    drain(30000);
+    require(sb_count == NARROW_SUPERBLOCKS + 2, "every superblock walked");
+  endtask
+
   // Core and ring resets of four ring periods swept across a command's crossing
   task automatic run_crossing();
     logic [63:0] value;
@@ -1887,6 +1964,7 @@ module pce_tb;
       "source_ahead": run_source_ahead();
       "enable": run_enable();
       "crossing": run_crossing();
+      "narrow_frame": run_narrow_frame();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     -> stop_run;

@@ -574,6 +574,35 @@ package pce_tb_pkg;
       node.ended = 0;
     endfunction
 
+    // Walk with one 16x16 node of areas: the lower 16x8 area, then the upper one, in the first node
+    function void build_corner(sb_c target, walk_cfg_t c, ref int serial);
+      cfg = c;
+      sb = target;
+      area_serial = serial;
+      first_beat = 1;
+      sb.root = new(3, 0, 0);
+      corner_node(sb.root);
+      serial = area_serial;
+    endfunction
+
+    function void corner_node(node_c node);
+      beat_c end_b;
+      node.sb = sb;
+      if (node.level > 1) begin
+        int step = (node.level == 3) ? 4 : 2;
+        for (int k = 0; k < 4; k++) begin
+          node_c child = new(node.level - 1, node.nx + step * (k % 2), node.ny + step * (k / 2));
+          node.children.push_back(child);
+          corner_node(child);
+        end
+      end else if (node.nx == 0 && node.ny == 0) begin
+        emit_area(make_area(node, SHAPE_HORZ4, 0, 2));
+        emit_area(make_area(node, SHAPE_HORZ4, 0, 0));
+      end
+      end_b = add_beat(end_beat(node.level, node.nx, node.ny));
+      end_b.end_node = node;
+    endfunction
+
     function void build(sb_c target, walk_cfg_t c, ref int serial);
       cfg = c;
       sb = target;
