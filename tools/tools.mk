@@ -30,6 +30,10 @@ SIM_SEED    = 1
 SIM_THREADS = 4
 simulate_list = $(SIMULATE) -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
 
+# Two-state build of a bench file list into an executable: $(1) file list, $(2) top, $(3) folder
+verilate_list = $(SIM_TOOL) verilate --binary --timing -j $(SIM_THREADS) -Wno-fatal --timescale 1ns/1ps \
+  --top-module $(2) -Mdir $(3) -o bench -f $(1)
+
 # A netlist runs with the kit's cell models, their timing checks and path delays off
 simulate_netlist = $(SIMULATE) -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify \
   --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
