@@ -23,7 +23,7 @@ MACRO_MODELS     = model/fakeram7_128x64.sv model/fakeram_256x64.sv model/fakera
 CLOCK_GATE_MODEL = model/ICGx1_ASAP7_75t_R.sv
 
 .PHONY: checks checks-bad check-trunk check-trunk-placed check-trunk-bad clock-report clock-report-placed \
-        clock-report-bad slvt-share slvt-share-bad scan-shift scan-shift-bad reset-x reset-x-bad
+        clock-report-bad slvt-share slvt-share-bad scan-shift scan-shift-bad reset-x reset-x-bad latency-seeds
 
 checks: check-trunk clock-report slvt-share scan-shift reset-x
 checks-bad: check-trunk-bad clock-report-bad slvt-share-bad scan-shift-bad reset-x-bad
@@ -200,3 +200,28 @@ reset-x-bad: $(RESET_X_DIR)/files.f tests/reset_x/reset_x_tb.sv $(RTL_FILES) $(C
 	@grep -q "reset_x: FAIL control outputs are unknown" $(RESET_X_DIR)/bad.log || \
 	  { echo "reset-x-bad: failed, but not on unknown outputs"; exit 1; }
 	@echo "reset-x-bad: failed as it must"
+
+# Latency run of the bench over seeds 1 to 12, in a two-state build of its own
+LATENCY_DIR   = $(CHECKS_DIR)/latency
+LATENCY_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+BENCH_FILES   = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+
+$(LATENCY_DIR)/files.f: $(DESIGN_JSON)
+	@mkdir -p $(LATENCY_DIR)
+	printf '%s\n' $(RTL_FILES) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(BENCH_FILES) > $@
+
+latency-seeds: $(LATENCY_DIR)/files.f $(RTL_FILES) $(BENCH_FILES) $(CLOCK_GATE_MODEL) $(MACRO_MODELS)
+	$(call verilate_list,$(LATENCY_DIR)/files.f,pce_tb,$(LATENCY_DIR)/obj) > $(LATENCY_DIR)/build.log 2>&1 || { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
+	@failed=""; for seed in $(LATENCY_SEEDS); do \
+	  $(LATENCY_DIR)/obj/bench +test=latency +seed=$$seed +period_ns=0.689 > $(LATENCY_DIR)/seed$$seed.log 2>&1; \
+	  status=$$?; \
+	  figure=$$(sed -n 's/^FIGURE intra_latency_cycles //p' $(LATENCY_DIR)/seed$$seed.log); \
+	  miss=$$(grep -m1 -o 'verdict [0-9]* cycles after its last beat, limit [0-9]*' $(LATENCY_DIR)/seed$$seed.log); \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(LATENCY_DIR)/seed$$seed.log; then \
+	    echo "latency: seed $$seed, $$figure cycles, pass"; \
+	  else \
+	    echo "latency: seed $$seed, FAIL $${miss:-no figure}"; failed="$$failed $$seed"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "latency: FAIL on seeds$$failed"; exit 1; fi; \
+	echo "latency: PASS on seeds $(LATENCY_SEEDS)"
