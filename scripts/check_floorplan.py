@@ -188,7 +188,8 @@ def main():
             b = boxes[second]
             x_gap = max(b[0] - a[2], a[0] - b[2])
             y_gap = max(b[1] - a[3], a[1] - b[3])
-            if x_gap < 0 and y_gap < 0:
+            # Abutting macros give a gap of zero, less the rounding of their widths in microns
+            if x_gap < -0.0005 and y_gap < -0.0005:
                 check.result(False, f"macros {first} and {second} overlap")
             elif y_gap < 0 < x_gap + 0.01 and x_gap < FLUSH_OR_CHANNEL_UM - 0.01 and x_gap > rowless_gap:
                 check.result(False, f"channel {x_gap:.2f} um between {first} and {second}")
@@ -273,7 +274,7 @@ def main():
                         ends.append((current, pin))
                     elif pin == "SI" and components[inst][0].startswith("SDFH"):
                         sinks.append(inst)
-                    elif pin == "A" and components[inst][0].startswith(("BUF", "HB", "INV")):
+                    elif pin == "A" and components[inst][0].startswith(("BUF", "HB", "INV", "CKINV")):
                         frontier.append(net_of.get((inst, "Y")))
             if any(pin == f"scan_out[{index}]" for _, pin in ends):
                 net = [n for n, pin in ends if pin == f"scan_out[{index}]"][0]
