@@ -138,10 +138,12 @@ of the top-level testbench.
      - The next 16x16 node's source is read ahead into a node set, and a
        block's intra modes are costed from the first beat of the first area
        that covers it. The latency figure includes first areas and sparse
-       nodes. Open at four lanes: the run passes at 47 cycles, but seeds 2,
-       4, 5, 10, 11 and 12 give 51 to 61 cycles, since two node sets cannot
-       always cost a pair area's block before its first beat.
-     - ``test=latency``, and a sweep of its seed (listed in
+       nodes. The scheduler holds three node sets, since with two a node
+       that followed a node without areas was read too late, and most seeds
+       of the latency run gave 51 to 61 cycles. Still open at four lanes:
+       with three sets, two of the twelve seeds of ``make latency-seeds``
+       give 60 and 50 cycles.
+     - ``test=latency``, and ``make latency-seeds`` (listed in
        ``signoff/pending``)
    * - S4
      - Copying each superblock's right column into one edge register as it
