@@ -108,7 +108,7 @@ early: $(PLACED_DEF)
 
 # RTL checks, the testbench and its mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function --only lock,design,bench,coverage,mutants
 
 check-floorplan: $(PLACED_DEF)
 	@$(FLOW_ENV) python3 scripts/check_floorplan.py $(PLACED_DEF)

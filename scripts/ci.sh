@@ -26,7 +26,7 @@ settle() {
 # Check the tools, then start the RTL checks in the background
 make_step versions > build/ci/versions.log 2>&1
 settle versions $?
-echo "ci: function (lock, design, bench, mutants) started"
+echo "ci: function (lock, design, bench, coverage, mutants) started"
 ( make_step function > build/ci/function.log 2>&1; echo $? > build/ci/function.status ) &
 function_job=$!
 
