@@ -63,7 +63,7 @@ reason = "the interface specification leaves bits 250:241 of every luma beat and
 # indices and the RTL as the rtl check reads it by one flat index, so that check pairs none of them.
 # make equiv-final proves the final netlist equal to the RTL, these registers included.
 [[retimed]]
-registers = ["g_lane*.u_cost_lane.residual_q"]
+registers = ["g_lane*.u_cost_lane.residual_q*"]
 reason = "named by two indices in the netlist and one flat index in the RTL as read, so unpaired; the equivalence check of the final netlist covers them"
 
 # Reset synchronizers
