@@ -109,17 +109,17 @@ of the top-level testbench.
      - medium
      - In shift mode only ``test_mode`` is held; ``scan_en`` is free and
        timed against its 4.0 ns budget.
-     - early sign-off run in both modes; the scan shift simulation is not
-       written yet
+     - early sign-off run in both modes, and the scan shift through all 17
+       chains of the final netlist (``make checks``)
    * - S1
      - A full 16x16 node at one beat a cycle lets the next node's first beat
        reload the only set of source registers and intra sums while half of
        the first node's areas still wait, so they are costed with the wrong
        pixels.
      - high
-     - Two node sets, each taking the next node in walk order when it is
-       free; a set is reused only after its node has ended and all its areas
-       have been combined.
+     - Three node sets (two were enough for this case, see S3), each taking
+       the next node in walk order when it is free; a set is reused only
+       after its node has ended and all its areas have been combined.
      - ``test=workload`` (full nodes back to back, every area checked)
    * - S2
      - With a 400-cycle prediction, the node end at the queue head waits for
