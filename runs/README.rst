@@ -76,3 +76,25 @@ out fill.
      - 0
      - 277,137
      - 77.8%
+   * - `signoff-l5 <signoff-l5.rst>`_
+     - 5557031
+     - 4
+     - GDS, full sign-off (stopped)
+     - +6.0
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 271,614
+     - 77.0%
+   * - `flow-l6 <flow-l6.rst>`_
+     - 0184594
+     - 4
+     - GDS, sign-off in parts
+     - +8.1
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 285,858
+     - 77.0%

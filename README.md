@@ -10,57 +10,77 @@ the partition at every node of the tree and reports the decisions. It is one
 flat ASAP7 block with 15 SRAM macros, targeted at 1.45 GHz at the slow corner
 under a ten-year ageing grade.
 
-![final layout](runs/img/signoff-l4.png)
+![final layout](runs/img/flow-l6.png)
 
 ## Status
 
-The design is **not signed off**. It is routed, filled and merged to GDS,
-and the full sign-off run of `signoff/pce.toml` in both modes at SS, TT and
-FF is recorded in [runs/signoff-l4.rst](runs/signoff-l4.rst). DRC, LVS,
-placement, grid, macros, power, equivalence, bench, design, size, parasitics
-and corners pass. The checks behind sign-off's timing audit (clocks, sdc,
-constrained, exceptions) timed out, and routing, ir and the project checks
-had not reported when the run was recorded. Setup
-at SS misses by 26.7 ps, shift-mode hold by 21 ps on one reset input, and
-the gate-level runs, one reset crossing, one slew and the unread beat bits
-failed; each has its cause and fix or pending row in the run record. The
-RTL is frozen (see [RTL freeze](#rtl-freeze)). The block is about twice its
-planned size. See `signoff/pending` for what is open.
+The design is **not signed off**. The current RTL (three node sets in the
+evaluation scheduler, 0184594) is routed, filled and merged to GDS in run
+[flow-l6](runs/flow-l6.rst). Its final timing meets setup and hold at every
+corner in the sign-off command's slack check, its final netlist is proved
+equal to the RTL, the reset crossing is clean, and the bench, its coverage
+and its mutants pass. The rtl check still fails on the cost lanes' residual
+registers, which it cannot pair, and the routing check had listed markers
+that the router does not report when it was stopped. A full sign-off run on
+this layout has not been made yet.
+
+The last full sign-off run, [signoff-l5](runs/signoff-l5.rst), judged the
+layout of the RTL before the third node set (382a724) in both modes at SS,
+TT and FF. Setup and hold are met in both modes at every corner (+11.5 ps of setup
+at SS), and lock, design, size, structure, equivalence, bench, gate-level
+simulation, LVS, DRC, grid, mutants, placement, power, macros, parasitics
+and corners pass. Crossings, electrical and slack failed only on pending
+rows that listed misses this layout no longer has, the rtl check on the
+unpaired residual registers, and coverage on the latency miss
+that the third node set cures in its build. The run was stopped by the
+machine running out of memory before the timing audit behind clocks, sdc,
+constrained and exceptions had finished, so those, routing, ir and the
+record were not judged.
+
+Open items are listed in `signoff/pending`: the latency run still misses
+48 cycles on two of the twelve seeds of `make latency-seeds`, placement
+reads -47.4 ps against its -35 ps target, and the block is about twice its
+planned size, so utilization after placement and the scan chain length are
+over plan. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
 
 ## Targets and results
 
-Figures are from run `signoff-l4` (layout of commit 0b97232, RTL of
-bcc2e44), from the sign-off command where the row says so and otherwise
-from the flow and the own checks.
+Each figure names the run that made it: `flow-l6` for the current layout
+(commit 0184594 with the layout settings of 5557031) and `signoff-l5` for
+the previous one (RTL of 382a724). Sign-off figures come from the sign-off
+command, the others from the flow and the own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | -26.7 ps (226 endpoints, open) / +107.4 ps / +153.2 ps | signoff-l4 |
-| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +21.1 / +12.0 / +7.6 ps | signoff-l4 |
-| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +2.78 / +3.94 / +4.49 ns | signoff-l4 |
-| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | -21.0 / -12.0 / -10.5 ps, 2 endpoints (open) | signoff-l4 |
-| Setup at SS, flow's own timing, routed | WNS >= 0 | -29.7 ps, TNS -2.76 ns (open) | signoff-l4 |
-| Setup after placement | -35 ps or better | -30.4 ps, TNS -4.94 ns | signoff-l4 |
+| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | +12.3 ps / +121.5 ps / +158.7 ps | flow-l6 |
+| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | flow-l6 |
+| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +0.53 / +2.49 / +3.41 ns | flow-l6 |
+| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | flow-l6 |
+| Setup and hold in both modes at all corners (sign-off) | >= 0 | setup +11.5 ps at SS, hold +7.0 ps at FF (the worst of either mode) | signoff-l5 |
+| Setup and hold at SS, flow's own timing, routed | >= 0 | +8.1 ps, +7.4 ps | flow-l6 |
+| Setup after placement | -35 ps or better | -47.4 ps, TNS -6.87 ns (open) | flow-l6 |
 | Lanes | 4 to 10, nearest 80,000 cells | 4 | ci-l4 |
-| Synthesized cells (planned about 80,000) | 160,000 limit in the lock | 145,012 | signoff-l4 |
-| Final cells, without fill | | 277,137 | signoff-l4 |
-| Cycles per 4x4 evaluation x lanes | <= 96 | 23 x 4 = 92 | bench, 09a19c2 |
-| Intra latency minus 128 / lanes | <= 16 | 47 - 32 = 15 on the bench's seed; up to 61 - 32 on others (open) | bench, 09a19c2 |
-| Utilization at floorplan | 60% | 59.0% | signoff-l4 |
-| Utilization after placement | 55 to 68% | 74.8% (open); 77.8% final | signoff-l4 |
-| Outline | 1.2:1 | 256.61 x 213.84 um core, 260.93 x 218.16 um die | signoff-l4 |
-| SLVT share | <= 25% | 18.94% of 270,459 cells | signoff-l4 |
-| Clock skew, slow corner, flops | | clk 20.2 ps free, 15.1 ps gated; ring_clk 2.5 ps | signoff-l4 |
-| Clock insertion, slow corner | | clk 434 ps mean, ring_clk 242 ps | signoff-l4 |
-| Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | signoff-l4 |
-| Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 1,926 or 1,927, 1 of 356 (open); all shift correctly | signoff-l4 |
-| Clock trunk on M6 and M7, reserved M7 tracks free | no violation | 0 violations | signoff-l4 |
-| Mutation bars | 26 of 30, 14 of 20 | met; 7 survivors still need tests | signoff-l4 |
+| Synthesized cells (planned about 80,000) | 160,000 limit in the lock | 154,651 | flow-l6 |
+| Final cells, without fill | | 285,858 | flow-l6 |
+| Cycles per 4x4 evaluation x lanes | <= 96 | 23 x 4 = 92 | flow-l6 |
+| Intra latency minus 128 / lanes | <= 16 | 47 - 32 = 15 on the bench's seed and the coverage build; 60 - 32 on 2 of 12 seeds of `make latency-seeds` (open) | flow-l6 |
+| Utilization at floorplan | 60% | 59.3% | flow-l6 |
+| Utilization after placement | 55 to 68% | 74.6% (open); 77.0% final | flow-l6 |
+| Outline | 1.2:1 | 261.79 x 218.16 um core, 266.11 x 222.48 um die | flow-l6 |
+| SLVT share | <= 25% | 19.48% of 278,831 cells | flow-l6 |
+| Clock skew, slow corner, flops | | clk 21.7 ps free, 24.5 ps gated; ring_clk 2.7 ps | flow-l6 |
+| Clock insertion, slow corner | | clk 362 ps mean, ring_clk 234 ps | flow-l6 |
+| Router violations | 0 | 0 | flow-l6 |
+| DRC, LVS (sign-off) | pass | pass | signoff-l5 |
+| Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 2,042 or 2,043, 1 of 356 (open); all shift correctly | flow-l6 |
+| Clock trunk on M6 and M7, reserved M7 tracks free | no violation | 0 violations | flow-l6 |
+| Mutation bars | 26 of 30, 14 of 20 | met: 29 of the 30 over all modules caught, 2 survivors in all | flow-l6 |
+| Line and branch coverage | 90% | pass (3 of 3 items) | flow-l6 |
 
 ## RTL freeze
 
-The RTL is frozen at commit bcc2e44. The last changes each had a reason
-from a run:
+The RTL is frozen at commit bcc2e44. The last changes before the freeze each
+had a reason from a run:
 
 * 09a19c2: the latency run missed 48 cycles by 3, because node sets were
   chosen by parity.
@@ -74,14 +94,18 @@ freeze:
 * 382a724: the crossing check of run signoff-l4 found `rst_n` reaching
   `core_rst` through a gate that synthesis had merged from the test-mode
   bypass. Each bypass term is now a kept wire, so that `test_mode` low
-  makes it constant. The bench
-changed after the freeze (fa0d4dd) to skip the ring's outputs before its
-first reset, which the gate-level runs from random starts needed.
+  makes it constant. Run signoff-l5 passes the reset crossing.
+* 0184594: the latency run missed 48 cycles on most of its random draws
+  (51 to 61 cycles), and so did the coverage build's, because two node sets
+  let a node that follows a node without areas be read too late. The
+  scheduler now holds three (run flow-l6).
 
-Coverage is not yet in CI. In run signoff-l4 the coverage check could not
-measure, because its build of the latency run missed 48 cycles (51), the
-same seed-dependent miss that `intra_latency_seeds` lists. It joins CI once
-that run passes there.
+The bench changed after the freeze to skip the ring's outputs before its
+first reset, which the gate-level runs from random starts needed (fa0d4dd),
+and to catch four mutants that had survived (485100b).
+
+Coverage runs in CI with the bench and its mutants since the coverage
+build's latency run passes (run flow-l6).
 
 ## Own checks
 
@@ -97,6 +121,7 @@ on a planted fault (`make checks-bad`); CI runs both.
 | Scan shift through all 17 chains | `tests/scan`, the final netlist in the simulator | SI of two flops swapped |
 | No control output unknown after reset | `tests/reset_x`, the RTL in four states | checking from the first edge |
 | Utilization, keep-outs, pin sides, macros, chains, layers | `scripts/check_floorplan.py` | `tests/cases/floorplan_bad.json` |
+| Intra latency over random draws | `make latency-seeds`, the latency run for seeds 1 to 12 | none: it fails on the design itself (seeds 10 and 11) |
 
 The sign-off command's clock figures count one level's registers, so the
 clock report gives skew and insertion for free flops, gated flops, clock
@@ -105,6 +130,11 @@ placement, not on extracted parasitics. The trunk check lets a trunk wire
 below M6 of up to 0.5 um stand as pin access, because a buffer's pins are on
 M1. The scan shift checks chain order and length, so a reorder inside one
 chain that keeps both would pass it, and it runs without cell delays.
+
+The latency sweep runs the bench in the simulator's own two-state build,
+whose random draws differ from those of the sign-off command's builds. It
+is not in CI, because it fails on two seeds (listed as
+`intra_latency_seeds`).
 
 The design is flat, so timing across a hierarchy of hardened blocks does not
 apply to it.
@@ -121,16 +151,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It takes the flow at full size to the final layout, and runs the bench and
-its mutants, the early sign-off run on the placed DEF, the flow's own slack
+It takes the flow at full size to the final layout, and runs the bench,
+its coverage and its mutants, the early sign-off run on the placed DEF, the flow's own slack
 of the placed and final designs, the equivalence of the final netlist with
 the RTL, and the own checks with their planted faults. The routing stage
 stops on any marker that the router leaves and on open or dangling wires,
 and the final stage on an illegal placement and on a supply that is not in
 one piece. A check that fails and is not listed in `signoff/pending` fails
-CI. Sign-off's layout and timing checks of the final design take over two
-hours at this size (runs/signoff-l4.rst), so they run with `make signoff`
-and `make routed-checks`, not in CI.
+CI. Sign-off's layout and timing checks of the final design take over five
+hours at this size, and its main process holds about 22 GB
+(runs/signoff-l5.rst), so they run with `make signoff` and
+`make routed-checks`, not in CI. Run nothing large beside them: run
+signoff-l5 was stopped when the machine ran out of memory.
 
 | Command | What it does |
 |---|---|
@@ -144,6 +176,7 @@ and `make routed-checks`, not in CI.
 | `make signoff` | from a clean checkout to GDS, then the own checks and the full sign-off run |
 | `make early` | the early sign-off run on the placed DEF |
 | `make equiv-final` | equivalence of the final netlist with the RTL |
+| `make latency-seeds` | the bench's latency run over seeds 1 to 12 |
 
 `signoff run signoff/pce.toml -D build=FOLDER` judges a build in another
 folder. The flow pins its thread count (`THREADS`, 8 by default), since a
