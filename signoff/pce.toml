@@ -59,12 +59,16 @@ names = ["luma_data[241]", "luma_data[242]", "luma_data[243]", "luma_data[244]",
          "src_tdata[122]", "src_tdata[123]", "src_tdata[124]", "src_tdata[125]", "src_tdata[126]", "src_tdata[127]"]
 reason = "the interface specification leaves bits 250:241 of every luma beat and bits 127:80 of every source beat unused, and the engine ignores them"
 
-# The cost lanes' residual registers are two-dimensional: the final netlist names each bit by both
-# indices and the RTL as the rtl check reads it by one flat index, so that check pairs none of them.
-# make equiv-final proves the final netlist equal to the RTL, these registers included.
+# The rtl check reads the RTL with read_slang, which flattens an unpacked array with element 0 at
+# its top bits: element i of an array of N words of W bits becomes bits (N-1-i)*W to (N-1-i)*W+W-1
+# (seen on a four-word test module). Synthesis names element i's bit j as NAME[i] for one-bit words
+# and NAME[i][j] for wider ones. One-bit arrays therefore pair crossed (element i with element
+# N-1-i) and wider ones not at all. These are the cost lanes' arrays of registers that are
+# assigned whole, which read_slang keeps as one flat vector (run signoff-l5 listed them unpaired or
+# differing); make equiv-final proves the final netlist equal to the RTL, these registers included.
 [[retimed]]
-registers = ["g_lane*.u_cost_lane.residual_q*"]
-reason = "named by two indices in the netlist and one flat index in the RTL as read, so unpaired; the equivalence check of the final netlist covers them"
+registers = ["g_lane*.u_cost_lane.round_up_q*", "g_lane*.u_cost_lane.residual_q*", "g_lane*.u_cost_lane.row_q*"]
+reason = "arrays of words that the rtl check's reading flattens in reverse element order, so that their bits pair crossed or not at all with the netlist's; the equivalence check of the final netlist covers them"
 
 # Reset synchronizers
 [[crossing]]
