@@ -166,11 +166,12 @@ CELL_GDS     = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2201
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 FLOW_ENV    += FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FINAL_FROM=$(FINAL_FROM) VIEW_CORNER=$(VIEW_CORNER)
 
-# Stages after placement; final takes the ECO's database unless FINAL_FROM=route
+# Stages after placement; final takes the marker repair's database unless FINAL_FROM names another stage
 CTS_DB      = $(BUILD)/cts/$(DESIGN).odb
 ROUTED_DB   = $(BUILD)/route/$(DESIGN).odb
 ECO_DB      = $(BUILD)/eco/$(DESIGN).odb
-FINAL_FROM ?= eco
+REPAIR_DB   = $(BUILD)/repair/$(DESIGN).odb
+FINAL_FROM ?= repair
 FINAL_DIR   = $(BUILD)/final
 FINAL_DB    = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_DEF   = $(FINAL_DIR)/$(DESIGN).def
@@ -179,11 +180,12 @@ VIEWS_DIR   = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
 SIGNOFF_ONLY ?=
 
-.PHONY: eco final signoff routed-checks equiv-final final-picture check-final
+.PHONY: eco repair final signoff routed-checks equiv-final final-picture check-final
 
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
 eco: $(ECO_DB)
+repair: $(REPAIR_DB)
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 views: $(VIEWS_DIR)/$(DESIGN).lef $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(c).lib)
@@ -202,6 +204,21 @@ $(ECO_DB): $(ROUTED_DB) flow/eco.tcl flow/settings.tcl $(FUNC_SDC)
 	@echo "timing ECO: $@"
 	mkdir -p $(dir $@)
 	$(call run_layout,flow/eco.tcl,$(dir $@)eco.log)
+
+# Markers of OpenROAD's route checker, which sign-off's routing check uses, on a routed stage
+MARKER_THREADS ?= 4
+$(BUILD)/%/markers.rpt: $(BUILD)/%/$(DESIGN).odb flow/markers.tcl
+	@echo "markers: $@"
+	@$(FLOW_ENV) MARKERS_STAGE=$* timeout 3600 openroad -no_splash -threads $(MARKER_THREADS) -exit flow/markers.tcl \
+	  > $(BUILD)/$*/markers.log 2>&1 || (tail -20 $(BUILD)/$*/markers.log; exit 1)
+	tail -1 $(BUILD)/$*/markers.log
+
+# Route again the nets that the checker marks on the ECO's design
+$(REPAIR_DB): $(ECO_DB) $(BUILD)/eco/markers.rpt scripts/marker_nets.py flow/repair.tcl flow/settings.tcl $(FUNC_SDC)
+	@echo "marker repair: $@"
+	mkdir -p $(dir $@)
+	python3 scripts/marker_nets.py $(BUILD)/eco/markers.rpt > $(dir $@)nets.txt
+	$(call run_layout,flow/repair.tcl,$(dir $@)repair.log)
 
 $(FINAL_DEF) $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).v &: $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb flow/finish.tcl flow/settings.tcl
 	@echo "final: $(FINAL_DEF) from $(FINAL_FROM)"

@@ -35,7 +35,7 @@ settle ci-grade $?
 
 # Take the flow as far as it goes
 flow_ok=1
-for stage in synth floorplan scan pdn place cts route eco final; do
+for stage in synth floorplan scan pdn place cts route eco repair final; do
   echo "ci: $stage"
   make_step $stage > build/ci/$stage.log 2>&1
   status=$?
@@ -46,7 +46,7 @@ for stage in synth floorplan scan pdn place cts route eco final; do
   fi
 done
 
-# Judge the layout: the routing stage stops on router violations and open wires, the final stage
+# Judge the layout: the routing and repair stages stop on router violations and open wires, the final stage
 # on illegal placement and broken supplies; then the early sign-off run on the placed design, the
 # slack of both stages, equivalence of the final netlist, and the project's own checks with their
 # planted faults

@@ -168,7 +168,7 @@ signoff-l5 was stopped when the machine ran out of memory.
 |---|---|
 | `make synth` | synthesis with scan flops counted (`LANES=` to change the lane count) |
 | `make place` | floorplan, scan flops, power grid, placement and chains |
-| `make cts route eco final` | clock tree, routing, timing ECO, fill and the final DEF, netlist and SPEF |
+| `make cts route eco repair final` | clock tree, routing, timing ECO, routing again the nets that OpenROAD's route checker marks, fill and the final DEF, netlist and SPEF |
 | `make gds` | the GDS, merged from the final DEF and the cells' layouts |
 | `make views` | hand-off views: abstract, netlist, parasitics, constraints and one timing model for each corner |
 | `make picture final-picture` | the placed and final layout pictures |
