@@ -296,7 +296,11 @@ placement blockages.
 
 Signals route on M1 to M7. Every third M7 track (pitch 0.192 um, the first
 at x = 0.016 um) is reserved for the top level's frame-buffer bus and is
-blocked across the whole die.
+blocked across the whole die. The routed design is held to the technology
+LEF's rules as OpenROAD's detailed-route checker reads them, which the
+sign-off routing check uses and which is stricter than the router's own
+check on line ends and short jogs. After the timing ECO the flow runs that
+checker and routes the nets it marks again (``make repair``), before fill.
 
 Power grid
 ----------

@@ -65,9 +65,13 @@ reason = "the interface specification leaves bits 250:241 of every luma beat and
 # and NAME[i][j] for wider ones. One-bit arrays therefore pair crossed (element i with element
 # N-1-i) and wider ones not at all. These are the cost lanes' arrays of registers that are
 # assigned whole, which read_slang keeps as one flat vector (run signoff-l5 listed them unpaired or
-# differing); make equiv-final proves the final netlist equal to the RTL, these registers included.
+# differing), and the lane reduction's two-dimensional array of one-bit words step_lane, whose inner
+# dimension read_slang also reverses (step_lane[o][m] is read as bit PAIRS-1-m of word o, seen on a
+# three-by-two test module; run signoff-l6 listed it and the magnitude bits that it feeds as
+# differing). make equiv-final proves the final netlist equal to the RTL, these registers included.
 [[retimed]]
-registers = ["g_lane*.u_cost_lane.round_up_q*", "g_lane*.u_cost_lane.residual_q*", "g_lane*.u_cost_lane.row_q*"]
+registers = ["g_lane*.u_cost_lane.round_up_q*", "g_lane*.u_cost_lane.residual_q*", "g_lane*.u_cost_lane.row_q*",
+             "u_lane_reduction.step_lane*"]
 reason = "arrays of words that the rtl check's reading flattens in reverse element order, so that their bits pair crossed or not at all with the netlist's; the equivalence check of the final netlist covers them"
 
 # Reset synchronizers
