@@ -98,3 +98,25 @@ out fill.
      - 0
      - 285,858
      - 77.0%
+   * - `signoff-l6 <signoff-l6.rst>`_
+     - f000da8
+     - 4
+     - full sign-off of flow-l6's layout
+     - +12.3 (sign-off, SS)
+     - 0.0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0
+     - 285,858
+     - 77.0%
+   * - `repair-l7 <repair-l7.rst>`_
+     - 3fb0c2b
+     - 4
+     - GDS, marker repair
+     - +7.9
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 285,858
+     - 77.0%

@@ -14,50 +14,58 @@ under a ten-year ageing grade.
 
 ## Status
 
-The design is **not signed off**. The current RTL (three node sets in the
-evaluation scheduler, 0184594) is routed, filled and merged to GDS in run
-[flow-l6](runs/flow-l6.rst). Its final timing meets setup and hold at every
-corner in the sign-off command's slack check, its final netlist is proved
-equal to the RTL, the reset crossing is clean, and the bench, its coverage
-and its mutants pass. The rtl check still fails on the cost lanes' residual
-registers, which it cannot pair, and the routing check had listed markers
-that the router does not report when it was stopped. A full sign-off run on
-this layout has not been made yet.
+The design is **not signed off**. The current flow (the frozen RTL of
+0184594, the layout settings of 5557031 and the marker repair stage of
+3fb0c2b) is routed, filled and merged to GDS in run
+[repair-l7](runs/repair-l7.rst). That layout differs from the one of run
+[flow-l6](runs/flow-l6.rst) only in the wires of the 158 nets that
+OpenROAD's route checker marked there; the final netlist is the same, byte
+for byte.
 
-The last full sign-off run, [signoff-l5](runs/signoff-l5.rst), judged the
-layout of the RTL before the third node set (382a724) in both modes at SS,
-TT and FF. Setup and hold are met in both modes at every corner (+11.5 ps of setup
-at SS), and lock, design, size, structure, equivalence, bench, gate-level
-simulation, LVS, DRC, grid, mutants, placement, power, macros, parasitics
-and corners pass. Crossings, electrical and slack failed only on pending
-rows that listed misses this layout no longer has, the rtl check on the
-unpaired residual registers, and coverage on the latency miss
-that the third node set cures in its build. The run was stopped by the
-machine running out of memory before the timing audit behind clocks, sdc,
-constrained and exceptions had finished, so those, routing, ir and the
-record were not judged.
+The full sign-off run [signoff-l6](runs/signoff-l6.rst) judged the layout
+of flow-l6 in both modes at SS, TT and FF. Lock, size, design, structure,
+equivalence, coverage, bench, gate-level simulation, DRC, mutants, power,
+LVS, grid, placement, electrical, parasitics, slack and corners pass, and
+setup and hold are met in both modes at every corner (+12.3 ps of setup at
+SS, +7.5 ps of hold at FF). The rtl check is open on 18 lane-reduction
+registers that its reading of the RTL pairs crossed (`pce:rtl`). At this
+size the sign-off command runs one OpenROAD job at a time, so a whole run
+takes an estimated nine hours at the pace of that run, longer than it could be given; it was stopped
+after 3 hours 48 minutes, and crossings, macros, routing, ir, clocks, sdc,
+constrained, exceptions, levels, goals and record were not judged in it.
+No full sign-off run has reached its verdict on this design yet.
+
+The sign-off routing check passes on the layout of repair-l7: none of the
+markers of OpenROAD's route checker stands under both of its tilings, and
+no net is open or shorted (its only failure was the pending row, now
+removed). On the layout of flow-l6 before the repair the same checker had
+marked wires that the router's own check passes.
 
 Open items are listed in `signoff/pending`: the latency run still misses
 48 cycles on two of the twelve seeds of `make latency-seeds`, placement
 reads -47.4 ps against its -35 ps target, and the block is about twice its
 planned size, so utilization after placement and the scan chain length are
-over plan. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
+over plan. The rtl check is open (`pce:rtl`): the array that it still
+misread is now listed as retimed, which no rtl check has judged yet, and `make equiv-final`
+proves the final netlist equal to the RTL. A whole sign-off run remains to
+be made on the current flow. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
 
 ## Targets and results
 
-Each figure names the run that made it: `flow-l6` for the current layout
-(commit 0184594 with the layout settings of 5557031) and `signoff-l5` for
-the previous one (RTL of 382a724). Sign-off figures come from the sign-off
-command, the others from the flow and the own checks.
+Each figure names the run that made it: `flow-l6` for the layout of the
+current RTL (commit 0184594 with the layout settings of 5557031),
+`signoff-l6` for the sign-off run on that layout, and `repair-l7` for the
+same layout after the marker repair (3fb0c2b), which is the current flow.
+Sign-off figures come from the sign-off command, the others from the flow
+and the own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | +12.3 ps / +121.5 ps / +158.7 ps | flow-l6 |
-| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | flow-l6 |
-| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +0.53 / +2.49 / +3.41 ns | flow-l6 |
-| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | flow-l6 |
-| Setup and hold in both modes at all corners (sign-off) | >= 0 | setup +11.5 ps at SS, hold +7.0 ps at FF (the worst of either mode) | signoff-l5 |
-| Setup and hold at SS, flow's own timing, routed | >= 0 | +8.1 ps, +7.4 ps | flow-l6 |
+| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | +12.3 ps / +121.5 ps / +158.7 ps | signoff-l6 |
+| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | signoff-l6 |
+| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +0.53 / +2.49 / +3.41 ns | signoff-l6 |
+| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | signoff-l6 |
+| Setup and hold at SS, flow's own timing, routed | >= 0 | +7.9 ps, +7.4 ps after the marker repair (+8.1 ps, +7.4 ps before) | repair-l7 |
 | Setup after placement | -35 ps or better | -47.4 ps, TNS -6.87 ns (open) | flow-l6 |
 | Lanes | 4 to 10, nearest 80,000 cells | 4 | ci-l4 |
 | Synthesized cells (planned about 80,000) | 160,000 limit in the lock | 154,651 | flow-l6 |
@@ -70,12 +78,14 @@ command, the others from the flow and the own checks.
 | SLVT share | <= 25% | 19.48% of 278,831 cells | flow-l6 |
 | Clock skew, slow corner, flops | | clk 21.7 ps free, 24.5 ps gated; ring_clk 2.7 ps | flow-l6 |
 | Clock insertion, slow corner | | clk 362 ps mean, ring_clk 234 ps | flow-l6 |
-| Router violations | 0 | 0 | flow-l6 |
-| DRC, LVS (sign-off) | pass | pass | signoff-l5 |
+| Router violations | 0 | 0 | repair-l7 |
+| Markers of OpenROAD's route checker | 0 | 341 on the ECO's design, 156 after the repair (raw, the checker's tile edges included) | repair-l7 |
+| Routing check (sign-off) | pass | pass: 6 of 7 items, the seventh the stale pending row | repair-l7 |
+| DRC, LVS (sign-off) | pass | pass | signoff-l6 |
 | Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 2,042 or 2,043, 1 of 356 (open); all shift correctly | flow-l6 |
 | Clock trunk on M6 and M7, reserved M7 tracks free | no violation | 0 violations | flow-l6 |
 | Mutation bars | 26 of 30, 14 of 20 | met: 29 of the 30 over all modules caught, 2 survivors in all | flow-l6 |
-| Line and branch coverage | 90% | pass (3 of 3 items) | flow-l6 |
+| Line and branch coverage | 90% | pass (3 of 3 items) | signoff-l6 |
 
 ## RTL freeze
 
@@ -154,15 +164,17 @@ The test command, which CI runs through `.ci/run`, is:
 It takes the flow at full size to the final layout, and runs the bench,
 its coverage and its mutants, the early sign-off run on the placed DEF, the flow's own slack
 of the placed and final designs, the equivalence of the final netlist with
-the RTL, and the own checks with their planted faults. The routing stage
-stops on any marker that the router leaves and on open or dangling wires,
+the RTL, and the own checks with their planted faults; it took 50 minutes
+at 4 threads in run repair-l7. The routing and repair stages
+stop on any marker that the router leaves and on open or dangling wires,
 and the final stage on an illegal placement and on a supply that is not in
 one piece. A check that fails and is not listed in `signoff/pending` fails
-CI. Sign-off's layout and timing checks of the final design take over five
-hours at this size, and its main process holds about 22 GB
-(runs/signoff-l5.rst), so they run with `make signoff` and
-`make routed-checks`, not in CI. Run nothing large beside them: run
-signoff-l5 was stopped when the machine ran out of memory.
+CI. Sign-off's layout and timing checks of the final design take an
+estimated nine hours at this size, since the command runs one OpenROAD job
+at a time beside a main process of 24 to 27 GB (runs/signoff-l6.rst), so
+they run with `make signoff` and `make routed-checks`, not in CI. Run
+nothing large beside them: run signoff-l5 was stopped when the machine ran
+out of memory.
 
 | Command | What it does |
 |---|---|
