@@ -102,14 +102,12 @@ Not judged
 
 The run was stopped at 07:20, after 3 hours 48 minutes, to free the machine
 for a CI trial of the marker repair stage and an rtl check of the new
-``[[retimed]]`` entry, since the run could not have ended within the working
-session. Until then the
-one-run-at-a-time plan had finished the timing reports of both modes, and
+``[[retimed]]`` entry, since the run could not have ended in the time that
+was left for it. Until then the one-run-at-a-time plan had finished the timing reports of both modes, and
 the timing audit of the shift mode at SS had run for 45 minutes; the audit
 of the functional mode at SS, the routing check's strips in both of its
 tilings, the drop analysis of VSS and the rest were still to come, about
-five hours more at the pace of this run, past the end of the working
-session. Crossings, macros, routing, ir, clocks, sdc, constrained,
+five hours more at the pace of this run. Crossings, macros, routing, ir, clocks, sdc, constrained,
 exceptions, levels, goals and record were therefore not judged, and
 ``runs/signoff.csv`` was not written. Crossings passed 9 of 9 items on this
 layout in run flow-l6, macros 15 of 15 in run signoff-l5, and the drop
