@@ -85,3 +85,24 @@ the final DEF is byte for byte that of this run.
    ci: equiv-final passed
    ci: function passed
    ci: every step passed
+
+Sign-off rtl check
+------------------
+
+``signoff run signoff/pce.toml -D build=build/l7 -j 2 --only rtl`` at
+52692fb, with the cost lanes' ``round_up_q``, ``residual_q`` and ``row_q``
+and the lane reduction's ``step_lane`` listed as retimed (the final netlist
+is that of flow-l6):
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 4076 s
+           fail pending/*: nothing fails under the pending row pce:rtl: remove the row
+           note: compared only with scan_en = 0, test_mode = 0
+           note: not a full proof: 2741 of 101218 compare points rest on 20000 random cycles
+                 (g_lane[0].u_cost_lane.satd_q[0], ... and 2738 more)
+
+Every register item passes now; the one failure was the pending row
+``pce:rtl``, which is removed. The points that rest on random cycles are
+those fed by the retimed arrays. ``make equiv-final`` proves the final
+netlist equal to the RTL in full (run flow-l6, and the CI trial above).
