@@ -591,7 +591,10 @@ A rate bank is in use when it is the active bank while the engine is
 enabled, or when an area tagged with it has not yet produced its verdict.
 Table writes, lambda writes and ``TABLE_VALID`` writes to a bank in use are
 refused. A command is also refused when the core is in reset or the previous
-command has not finished. Commands for other registers are refused.
+command has not finished. With both clocks at the frequencies in the port
+table, a command always finishes before the last byte of the next packet
+reaches the node, so you can send packets back to back and none is refused
+because of the one before it. Commands for other registers are refused.
 
 The engine is *accepting* when ``CONTROL.enable`` is set and the active
 bank's table is valid. ``luma_ready`` and ``src_tready`` stay low until then.

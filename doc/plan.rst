@@ -362,6 +362,29 @@ and the chains are stitched by location after the first global placement:
 stage. SRAM chip enables are forced low while ``scan_en`` is 1. ``scan_en``
 gets its own buffer tree.
 
+The sign-off command's mutants check leaves two survivors, which are not
+killed by any test:
+
+* ``ack_wait_low`` of the ring node held at 0 is equivalent at the clocks of
+  the port table. It changes the node's refusal only in the one ring cycle
+  after the synchronized acknowledge falls. With the last byte of a packet
+  taken at ring edge R0, the request rises at R1, the core acknowledges
+  within four ``clk`` edges, the request falls at R4, the acknowledge falls
+  before R5 and reads low after R6. The next packet's last byte cannot come
+  before R11, since a packet is 11 bytes. In a core reset the cycle lies
+  inside the reset window, where the node refuses anyway, and a ring reset
+  clears the register. The two differ only with ``clk`` slower than about
+  2.7 ns. The ``config`` run checks the rule that follows, that packets sent
+  back to back are all served, 11 ring cycles apart.
+* ``seq_background`` held at 1 in the scheduler's pause term makes an
+  on-demand intra costing wait, after an inter area whose block was not yet
+  costed, while the next area's block is already costed. None of the 12
+  bench runs reaches that state, and a directed walk that does moves the
+  following verdicts by 4 cycles earlier to 14 cycles later, within the
+  latency that the design itself needs there. The specification gives no
+  cycle schedule that would tell the two apart, so the mutant remains a
+  survivor.
+
 Sign-off set-up
 ---------------
 

@@ -13,7 +13,7 @@
 //   bank_swap     swap with a 16x8 area in flight and an inter area stalled, write to the
 //                 busy bank refused, then served (R7)
 //   config        ring writes and reads of every register, hop counts, refusals, back-to-back
-//                 packets, then tie-heavy tables and saturating costs
+//                 packets that must all be served, then tie-heavy tables and saturating costs
 //   long_pred     400-cycle predictions while later nodes continue, more than eight inter
 //                 areas queued (case 2)
 //   source_ahead  source two superblocks ahead of the luma with the predictor stalled,
@@ -679,7 +679,6 @@ module pce_tb;
   ring_pkt_c ring_in_pkt;
   int ring_in_index = -1;
   int packet_ids = 0;
-  longint last_packet_start = -1000;
   longint ring_lenient_until = 0;
 
   // receive side framing, as the node sees ring_in
@@ -890,7 +889,6 @@ module pce_tb;
       tx_cur = ring_tx_q.pop_front();
       tx_have = 1;
       tx_cur.sent = 1;
-      last_packet_start = ring_cycle + 1;
       ring_in <= tx_cur.bytes[0];
       ring_in_pkt <= tx_cur;
       ring_in_index <= 0;
@@ -941,18 +939,18 @@ module pce_tb;
     while (ring_cycle < target) ring_sync();
   endtask
 
-  // One command, retried while a refusal is allowed
+  // One command, retried while a reset allows a refusal. Packets close behind others get no
+  // leniency, because a command finishes before the next packet's last byte arrives.
   task automatic do_command(int cmd, int bank, int regnum, logic [63:0] data, int expect_outcome,
                             output ring_pkt_c p);
     for (int attempt = 0; attempt < 6; attempt++) begin
-      bit lenient = (ring_cycle < ring_lenient_until) || (ring_tx_q.size() > 0) || tx_have
-                    || (ring_cycle + 2 - last_packet_start < 28);
+      bit lenient = ring_cycle < ring_lenient_until;
       p = new(cmd, bank, regnum, data);
       p.expect_outcome = (expect_outcome == EXPECT_SERVED && lenient) ? EXPECT_EITHER : expect_outcome;
       ring_send(p);
       ring_wait(p);
       if (p.served || expect_outcome != EXPECT_SERVED) return;
-      $display("[%0t] %s refused while the crossing may be busy, sent again", $realtime, p.describe());
+      $display("[%0t] %s refused just after a reset, sent again", $realtime, p.describe());
     end
     fail($sformatf("%s refused six times", p.describe()));
   endtask
@@ -987,14 +985,15 @@ module pce_tb;
     else ring_checks++;
   endtask
 
-  // Used rows of a bank, sent back to back and retried where refused
+  // Used rows of a bank, sent back to back and retried where refused. Only a bank in use or
+  // a reset may refuse them.
   task automatic do_load(ring_op_c op);
     ring_pkt_c sent[$];
     ring_pkt_c p;
     for (int r = 0; r < 256; r++) begin
       if (!row_used(r)) continue;
       p = new(CMD_TABLE, op.bank, r, op.rows[r]);
-      p.expect_outcome = EXPECT_EITHER;
+      p.expect_outcome = (in_use_view[op.bank] || ring_cycle < ring_lenient_until) ? EXPECT_EITHER : EXPECT_SERVED;
       ring_send(p);
       sent.push_back(p);
     end
@@ -1683,19 +1682,34 @@ module pce_tb;
     ring_command(CMD_WRITE, 0, REG_LAMBDA1, 64'd77, EXPECT_SERVED, p);
     ring_read(REG_LAMBDA0, value);
     ring_read(REG_LAMBDA1, value);
-    // back-to-back packets: refusals allowed, read-back must agree
+    // back-to-back packets: every one served, each read returns the write just before it
     begin
-      ring_pkt_c burst[4];
+      ring_pkt_c burst[8];
       int saved = ring_gap;
       ring_gap = 0;
-      for (int k = 0; k < 4; k++) begin
-        burst[k] = new(CMD_WRITE, 0, REG_LAMBDA1, 64'(100 + k));
-        burst[k].expect_outcome = EXPECT_EITHER;
+      for (int k = 0; k < 8; k++) begin
+        if (k % 2 == 0) begin
+          burst[k] = new(CMD_WRITE, 0, REG_LAMBDA1, 64'(100 + k));
+        end else begin
+          burst[k] = new(CMD_READ, 0, REG_LAMBDA1, 64'h0);
+          burst[k].check_read = 1;
+          burst[k].read_value = 64'(100 + k - 1);
+          burst[k].read_mask = '1;
+        end
+        burst[k].expect_outcome = EXPECT_SERVED;
         ring_send(burst[k]);
       end
       foreach (burst[k]) ring_wait(burst[k]);
       ring_gap = saved;
-      foreach (burst[k]) $display("back-to-back write %0d %s", k, burst[k].served ? "served" : "refused");
+      foreach (burst[k]) begin
+        string kind = (burst[k].cmd == CMD_READ) ? "read" : "write";
+        string outcome = burst[k].served ? "served" : "refused";
+        $display("back-to-back %s %0d %s, started at ring cycle %0d", kind, k, outcome, burst[k].start_cycle);
+      end
+      for (int k = 1; k < 8; k++)
+        if (burst[k].start_cycle != burst[k - 1].start_cycle + 11)
+          fail($sformatf("back-to-back packet %0d started %0d ring cycles after the one before, not 11", k,
+                         burst[k].start_cycle - burst[k - 1].start_cycle));
       ring_read(REG_LAMBDA1, value);
     end
     // traffic: flat content with tie-heavy rates and saturating costs, in bank 1
