@@ -141,8 +141,10 @@ of the top-level testbench.
        nodes. The scheduler holds three node sets, since with two a node
        that followed a node without areas was read too late, and most seeds
        of the latency run gave 51 to 61 cycles. Still open at four lanes:
-       with three sets, two of the twelve seeds of ``make latency-seeds``
-       give 60 and 50 cycles.
+       a pair area whose 8x4 or 4x8 block was not costed ahead needs 48
+       lane cycles in 46, and 10 of seeds 1 to 40 of ``make latency-seeds``
+       give 49 to 61 cycles. No order of the shared lanes cures it (see the
+       plan, Latency and throughput).
      - ``test=latency``, and ``make latency-seeds`` (listed in
        ``signoff/pending``)
    * - S4

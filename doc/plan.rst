@@ -190,6 +190,27 @@ block, and the ``test=latency`` run gave 51 to 61 cycles on six of its seeds
 the same run gives 47 cycles on each of these seeds. The third set adds about
 1,850 flip-flops.
 
+At four lanes the limit of 48 cycles is still missed by a pair area whose
+8x4 or 4x8 block the lanes have not costed before the area's first beat. The
+block takes 16 intra calls and the area 32 CfL cycles, 48 lane cycles, and
+since the verdict follows the last CfL cycle by 10 cycles, the lanes must
+finish by 38 cycles after the last beat, 46 cycles after the first. At least
+12 of the 16 calls must therefore be done ahead, in idle lane time. The
+latency run waits 24 idle cycles before each measured area, about two pair
+blocks' worth, while the next two nodes can hold eight uncosted pair blocks,
+and costing spent on a node that then ends without areas is lost. Over seeds
+1 to 40 the run misses on 10 seeds (49 to 61 cycles). On seed 10, for
+example, the lanes costed the set loaded earlier, whose node ended without
+areas, and the 16x8 area of the next node found its block uncosted: its CfL
+started 18 cycles after its last beat instead of 5, and the verdict came
+after 60 cycles. Ranking every loaded node's pair blocks ahead of all 4x4
+blocks leaves 5 of the 40 seeds missing and raises the cycles per evaluation
+from 23 to 24, the limit, so it is not a fix. No order of the shared lanes
+meets the limit, since lane time, not node sets, is short. Meeting it needs
+intra costing outside the four shared lanes, or eight lanes, whose trial
+synthesis (run trial-l4) is far over the size limit of 160,000 cells. This
+miss is open and listed in ``signoff/pending`` as ``intra_latency_seeds``.
+
 A full 16x16 node carries 20 chroma evaluations of 4x4 blocks: twelve 8x8
 areas and four pair areas of two blocks. Its lane work is 312 intra
 candidates (26 for each of the four 4x4 blocks, 52 for each of the two 4x8

@@ -120,3 +120,6 @@ out fill.
      - 0
      - 285,858
      - 77.0%
+
+Records of runs other than the flow: `latency-s40 <latency-s40.rst>`_, the
+latency run over seeds 1 to 40 and the cause of its misses.
