@@ -39,6 +39,13 @@ came after 60 cycles. On seed 11 the lanes had costed the four 4x4 blocks of
 the node before ahead of the pair blocks of the area's node, and the lanes
 stood idle for 7 cycles between the area's open and its CfL start.
 
+The 24 idle cycles are the bench's own choice. The interface
+specification asks only that no other evaluation be queued or in progress,
+so a measured area may start right after the verdict before it. In a
+scratch copy of the bench with that wait shortened, 16 idle cycles missed on
+3 of seeds 1 to 12, and no idle cycle missed on all 12. The figure of 47 cycles therefore holds only with idle lane time ahead
+of the area, which the specification does not grant.
+
 Tried
 -----
 
