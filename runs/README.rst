@@ -120,6 +120,17 @@ out fill.
      - 0
      - 285,858
      - 77.0%
+   * - `signoff-l7 <signoff-l7.rst>`_
+     - 707abe4
+     - 4
+     - full sign-off of repair-l7's layout, in part
+     - +12.1 (sign-off, SS)
+     - 0.0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0
+     - 285,858
+     - 77.0%
 
 Records of runs other than the flow: `latency-s40 <latency-s40.rst>`_, the
 latency run over seeds 1 to 40 and the cause of its misses.

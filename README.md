@@ -10,70 +10,58 @@ the partition at every node of the tree and reports the decisions. It is one
 flat ASAP7 block with 15 SRAM macros, targeted at 1.45 GHz at the slow corner
 under a ten-year ageing grade.
 
-![final layout](runs/img/flow-l6.png)
+![final layout](runs/img/repair-l7.png)
 
 ## Status
 
 The design is **not signed off**. The current flow (the frozen RTL of
 0184594, the layout settings of 5557031 and the marker repair stage of
 3fb0c2b) is routed, filled and merged to GDS in run
-[repair-l7](runs/repair-l7.rst). That layout differs from the one of run
-[flow-l6](runs/flow-l6.rst) only in the wires of the 158 nets that
-OpenROAD's route checker marked there; the final netlist is the same, byte
-for byte.
+[repair-l7](runs/repair-l7.rst).
 
-The full sign-off run [signoff-l6](runs/signoff-l6.rst) judged the layout
-of flow-l6 in both modes at SS, TT and FF. Lock, size, design, structure,
-equivalence, coverage, bench, gate-level simulation, DRC, mutants, power,
-LVS, grid, placement, electrical, parasitics, slack and corners pass, and
-setup and hold are met in both modes at every corner (+12.3 ps of setup at
-SS, +7.5 ps of hold at FF). The rtl check was open there on 18 lane-reduction
-registers that its reading of the RTL pairs crossed; with that array listed
-as retimed too it passes (run repair-l7). At this
-size the sign-off command runs one OpenROAD job at a time, so a whole run
-takes an estimated nine hours at the pace of that run, longer than it could be given; it was stopped
-after 3 hours 48 minutes, and crossings, macros, routing, ir, clocks, sdc,
-constrained, exceptions, levels, goals and record were not judged in it.
-No full sign-off run has reached its verdict on this design yet.
+The full sign-off run [signoff-l7](runs/signoff-l7.rst) on that layout had
+passed every check that had reported when this was written: lock, size,
+design, structure, bench, equivalence, coverage, crossings, gate-level
+simulation, mutants, grid, DRC, LVS, placement, rtl, macros, electrical,
+parasitics, slack, corners and power. Setup and hold are met in both modes
+at every corner (+12.1 ps of setup at SS, +7.5 ps of hold at FF). Routing,
+ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record
+had not reported yet, so no full sign-off run has reached its verdict on
+this design. The routing check passes on this layout when run alone
+(run repair-l7).
 
-The sign-off routing check passes on the layout of repair-l7: none of the
-markers of OpenROAD's route checker stands under both of its tilings, and
-no net is open or shorted (its only failure was the pending row, now
-removed). On the layout of flow-l6 before the repair the same checker had
-marked wires that the router's own check passes.
-
-Open items are listed in `signoff/pending`: the latency run still misses
-48 cycles on two of the twelve seeds of `make latency-seeds`, placement
-reads -47.4 ps against its -35 ps target, and the block is about twice its
-planned size, so utilization after placement and the scan chain length are
-over plan. The rtl check passes on the final netlist with the four register arrays
-that its reading of the RTL names in reverse order listed as retimed (run
-repair-l7); `make equiv-final` proves that netlist equal to the RTL in
-full. A whole sign-off run remains to
-be made on the current flow. The RTL is frozen (see [RTL freeze](#rtl-freeze)).
+Open items are listed in `signoff/pending`. The latency run misses 48
+cycles on 10 of 40 seeds (run [latency-s40](runs/latency-s40.rst)): at four
+lanes a 16x8 or 8x16 area whose 8x4 or 4x8 block the lanes have not costed
+ahead needs 48 lane cycles in 46, and no order of the shared lanes cures
+it. Placement reads -47.4 ps against its -35 ps target, and the block is
+about twice its planned size, so utilization after placement and the scan
+chain length are over plan. Two mutants survive; the plan's Test section
+gives the proof that one is equivalent and why the other is not caught.
+The RTL is frozen (see [RTL freeze](#rtl-freeze)).
 
 ## Targets and results
 
 Each figure names the run that made it: `flow-l6` for the layout of the
 current RTL (commit 0184594 with the layout settings of 5557031),
-`signoff-l6` for the sign-off run on that layout, and `repair-l7` for the
-same layout after the marker repair (3fb0c2b), which is the current flow.
+`repair-l7` for the same layout after the marker repair (3fb0c2b), which is
+the current flow, and `signoff-l7` for the sign-off run on that layout.
 Sign-off figures come from the sign-off command, the others from the flow
 and the own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | +12.3 ps / +121.5 ps / +158.7 ps | signoff-l6 |
-| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | signoff-l6 |
-| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +0.53 / +2.49 / +3.41 ns | signoff-l6 |
-| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | signoff-l6 |
+| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | +12.1 ps / +121.6 ps / +158.9 ps | signoff-l7 |
+| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | signoff-l7 |
+| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +0.53 / +2.49 / +3.41 ns | signoff-l7 |
+| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | signoff-l7 |
 | Setup and hold at SS, flow's own timing, routed | >= 0 | +7.9 ps, +7.4 ps after the marker repair (+8.1 ps, +7.4 ps before) | repair-l7 |
 | Setup after placement | -35 ps or better | -47.4 ps, TNS -6.87 ns (open) | flow-l6 |
 | Lanes | 4 to 10, nearest 80,000 cells | 4 | ci-l4 |
 | Synthesized cells (planned about 80,000) | 160,000 limit in the lock | 154,651 | flow-l6 |
 | Final cells, without fill | | 285,858 | flow-l6 |
 | Cycles per 4x4 evaluation x lanes | <= 96 | 23 x 4 = 92 | flow-l6 |
-| Intra latency minus 128 / lanes | <= 16 | 47 - 32 = 15 on the bench's seed and the coverage build; 60 - 32 on 2 of 12 seeds of `make latency-seeds` (open) | flow-l6 |
+| Intra latency minus 128 / lanes | <= 16 | 47 - 32 = 15 on the bench's seed and the coverage build (signoff-l7); up to 61 - 32 on 10 of 40 seeds (open) | latency-s40 |
 | Utilization at floorplan | 60% | 59.3% | flow-l6 |
 | Utilization after placement | 55 to 68% | 74.6% (open); 77.0% final | flow-l6 |
 | Outline | 1.2:1 | 261.79 x 218.16 um core, 266.11 x 222.48 um die | flow-l6 |
@@ -83,12 +71,12 @@ and the own checks.
 | Router violations | 0 | 0 | repair-l7 |
 | Markers of OpenROAD's route checker | 0 | 341 on the ECO's design, 156 after the repair (raw, the checker's tile edges included) | repair-l7 |
 | Routing check (sign-off) | pass | pass: 6 of 7 items, the seventh the stale pending row | repair-l7 |
-| rtl check (sign-off) | pass | pass: 7 of 8 items, the eighth the stale pending row; 2,741 of 101,218 points on random cycles | repair-l7 |
-| DRC, LVS (sign-off) | pass | pass | signoff-l6 |
+| rtl check (sign-off) | pass | pass: 7 of 7 items; 2,741 of 101,218 points on random cycles | signoff-l7 |
+| DRC, LVS (sign-off) | pass | pass | signoff-l7 |
 | Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 2,042 or 2,043, 1 of 356 (open); all shift correctly | flow-l6 |
 | Clock trunk on M6 and M7, reserved M7 tracks free | no violation | 0 violations | flow-l6 |
-| Mutation bars | 26 of 30, 14 of 20 | met: 29 of the 30 over all modules caught, 2 survivors in all | flow-l6 |
-| Line and branch coverage | 90% | pass (3 of 3 items) | signoff-l6 |
+| Mutation bars | 26 of 30, 14 of 20 | met, 2 survivors (one proved equivalent) | signoff-l7 |
+| Line and branch coverage | 90% | pass (3 of 3 items) | signoff-l7 |
 
 ## RTL freeze
 
@@ -172,10 +160,10 @@ at 4 threads in run repair-l7. The routing and repair stages
 stop on any marker that the router leaves and on open or dangling wires,
 and the final stage on an illegal placement and on a supply that is not in
 one piece. A check that fails and is not listed in `signoff/pending` fails
-CI. Sign-off's layout and timing checks of the final design take an
-estimated nine hours at this size, since the command runs one OpenROAD job
-at a time beside a main process of 24 to 27 GB (runs/signoff-l6.rst), so
-they run with `make signoff` and `make routed-checks`, not in CI. Run
+CI. Sign-off's layout and timing checks of the final design take over
+five hours at this size, since the command runs one OpenROAD job at a time,
+on one thread, beside a main process of 24 to 27 GB (runs/signoff-l7.rst),
+so they run with `make signoff` and `make routed-checks`, not in CI. Run
 nothing large beside them: run signoff-l5 was stopped when the machine ran
 out of memory.
 
