@@ -12,8 +12,8 @@ machine.
 Results when this record was written
 ------------------------------------
 
-The record was written at 14:50, 5 hours 13 minutes in, while the run went
-on. Every check that had reported passed:
+The record was written at 14:50, 5 hours 13 minutes in, and brought up to
+date at 15:58, while the run went on. Every check that had reported passed:
 
 .. code-block:: text
 
@@ -47,6 +47,12 @@ on. Every check that had reported passed:
            note: paths that touch fakeram7_128x64, fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
    PASS  corners      11 of 11 items passed, 7029 s
    PASS  power        4 of 4 items passed, 14014 s
+   PASS  exceptions   3 of 3 items passed, 20396 s
+   PASS  clocks       16 of 16 items passed, 20402 s
+   PASS  constrained  19 of 19 items passed, 20402 s
+   PASS  sdc          23 of 23 items passed, 20404 s
+   PASS  ir           2 of 2 items passed, 21452 s
+           note: static, with ideal supplies: VDD over its 45 pin shapes on M9; VSS over its 46 pin shapes on M9
 
 Worst slack from the slack check's reports, in ns:
 
@@ -70,9 +76,10 @@ pass.
 Still running
 -------------
 
-At 14:50 the timing audit of the shift mode at SS had run for 80 minutes
-(the functional mode's took 98). Routing, ir, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record had not reported, and
+At 15:58 the routing check had finished seven strips of its first tiling
+(17 um), each about four minutes once it ran alone, after waiting for the
+timing audits of both modes at SS (98 minutes each on one thread). Routing,
+levels, goals, faults and record had not reported, and
 ``runs/signoff.csv`` had not been written. On this layout the routing check
 passed in run repair-l7, judged alone. The run plans its memory from the
 407 MB database (the main process at 26 GB and 9 GB for each OpenROAD job

@@ -23,9 +23,9 @@ The full sign-off run [signoff-l7](runs/signoff-l7.rst) on that layout had
 passed every check that had reported when this was written: lock, size,
 design, structure, bench, equivalence, coverage, crossings, gate-level
 simulation, mutants, grid, DRC, LVS, placement, rtl, macros, electrical,
-parasitics, slack, corners and power. Setup and hold are met in both modes
-at every corner (+12.1 ps of setup at SS, +7.5 ps of hold at FF). Routing,
-ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record
+parasitics, slack, corners, power, exceptions, clocks, constrained, sdc and
+ir. Setup and hold are met in both modes at every corner (+12.1 ps of setup
+at SS, +7.5 ps of hold at FF). Routing, levels, goals, faults and record
 had not reported yet, so no full sign-off run has reached its verdict on
 this design. The routing check passes on this layout when run alone
 (run repair-l7).
