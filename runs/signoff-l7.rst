@@ -13,7 +13,7 @@ Results when this record was written
 ------------------------------------
 
 The record was written at 14:50, 5 hours 13 minutes in, and brought up to
-date at 15:58, while the run went on. Every check that had reported passed:
+date at 15:56, while the run went on. Every check that had reported passed:
 
 .. code-block:: text
 
@@ -76,7 +76,7 @@ pass.
 Still running
 -------------
 
-At 15:58 the routing check had finished seven strips of its first tiling
+At 15:56 the routing check had finished seven strips of its first tiling
 (17 um), each about four minutes once it ran alone, after waiting for the
 timing audits of both modes at SS (98 minutes each on one thread). Routing,
 levels, goals, faults and record had not reported, and
