@@ -123,7 +123,7 @@ out fill.
    * - `signoff-l7 <signoff-l7.rst>`_
      - 707abe4
      - 4
-     - full sign-off of repair-l7's layout, in part
+     - full sign-off of repair-l7's layout, SIGNOFF PASS
      - +12.1 (sign-off, SS)
      - 0.0
      - +7.5 (sign-off, FF)

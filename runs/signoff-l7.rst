@@ -9,11 +9,13 @@ commit 707abe4 in both modes at SS, TT and FF:
 at 09:37 in a clean worktree of 707abe4, with nothing else large on the
 machine.
 
-Results when this record was written
-------------------------------------
+Results
+-------
 
-The record was written at 14:50, 5 hours 13 minutes in, and brought up to
-date at 15:56, while the run went on. Every check that had reported passed:
+The run ended at 16:23, after 6 hours 46 minutes, with ``SIGNOFF PASS pce:
+28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``. It wrote its figures to ``runs/signoff.csv``, which later runs'
+record check compares with.
 
 .. code-block:: text
 
@@ -53,6 +55,16 @@ date at 15:56, while the run went on. Every check that had reported passed:
    PASS  sdc          23 of 23 items passed, 20404 s
    PASS  ir           2 of 2 items passed, 21452 s
            note: static, with ideal supplies: VDD over its 45 pin shapes on M9; VSS over its 46 pin shapes on M9
+   PASS  routing      6 of 6 items passed, 24376 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: bench_lanes=4 bench_evaluation_cycles=23 bench_intra_latency_cycles=47 synth_cells=1.5465e+05
+            die_area_um2=59205 core_area_um2=57113 cell_area_um2=34589 wire_length_um=1.2152e+06 power_mw=205.08
+            period_ns=0.689 setup_slack_ns=0.012087 hold_slack_ns=0.007457 timed_endpoints=1.6779e+05 exceptions=13
+            excepted_endpoints=66780 max_delays_ns=10.689 evaluation_lane_cycles=92 intra_latency_fixed_cycles=15
+   SIGNOFF PASS pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Worst slack from the slack check's reports, in ns:
 
@@ -73,18 +85,24 @@ The rtl check, open there on 18 registers, now passes with ``step_lane``
 listed as retimed, and crossings and macros, which signoff-l6 did not reach,
 pass.
 
-Still running
--------------
+How long it took
+----------------
 
-At 15:56 the routing check had finished seven strips of its first tiling
-(17 um), each about four minutes once it ran alone, after waiting for the
-timing audits of both modes at SS (98 minutes each on one thread). Routing,
-levels, goals, faults and record had not reported, and
-``runs/signoff.csv`` had not been written. On this layout the routing check
-passed in run repair-l7, judged alone. The run plans its memory from the
-407 MB database (the main process at 26 GB and 9 GB for each OpenROAD job
-within 38.6 GB), so the timing jobs run one at a time on one thread each,
-and most of the 15 cores stood idle after the first half hour.
+The run plans its memory from the 407 MB database (the main process at
+26 GB and 9 GB for each OpenROAD job within 38.6 GB), so its OpenROAD jobs
+ran one at a time, the timing ones on one thread each. The timing audits of
+both modes at SS took 98 minutes each, and the routing check's two tilings
+of seven strips each about four minutes a strip once they ran alone. Most of
+the 15 cores stood idle after the first half hour.
+
+What the pass leaves open
+-------------------------
+
+The command's goals check reads the bench's latency figure (47 cycles),
+measured after 24 idle cycles before each area. The project's own rows in
+``signoff/pending``, which the command does not judge, stay open: the
+latency misses over other seeds (run latency-s40), setup after placement,
+utilization after placement and the scan chain length.
 
 Not in this run
 ---------------

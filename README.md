@@ -14,27 +14,22 @@ under a ten-year ageing grade.
 
 ## Status
 
-The design is **not signed off**. The current flow (the frozen RTL of
+The layout of run [repair-l7](runs/repair-l7.rst) (the frozen RTL of
 0184594, the layout settings of 5557031 and the marker repair stage of
-3fb0c2b) is routed, filled and merged to GDS in run
-[repair-l7](runs/repair-l7.rst).
-
-The full sign-off run [signoff-l7](runs/signoff-l7.rst) on that layout had
-passed every check that had reported when this was written: lock, size,
-design, structure, bench, equivalence, coverage, crossings, gate-level
-simulation, mutants, grid, DRC, LVS, placement, rtl, macros, electrical,
-parasitics, slack, corners, power, exceptions, clocks, constrained, sdc and
-ir. Setup and hold are met in both modes at every corner (+12.1 ps of setup
-at SS, +7.5 ps of hold at FF). Routing, levels, goals, faults and record
-had not reported yet, so no full sign-off run has reached its verdict on
-this design. The routing check passes on this layout when run alone
-(run repair-l7).
+3fb0c2b) is **signed off**: the full sign-off run
+[signoff-l7](runs/signoff-l7.rst) at commit 707abe4 ended with SIGNOFF PASS
+in both modes at SS, TT and FF, 28 checks passed and six not applicable.
+Setup and hold are met in both modes at every corner (+12.1 ps of setup at
+SS, +7.5 ps of hold at FF). Later commits change the bench, documents and
+open items only; the bench and coverage checks pass on the current bench,
+and its mutants check leaves the same two survivors.
 
 Open items are listed in `signoff/pending`. The latency run misses 48
 cycles on 10 of 40 seeds (run [latency-s40](runs/latency-s40.rst)): at four
 lanes a 16x8 or 8x16 area whose 8x4 or 4x8 block the lanes have not costed
 ahead needs 48 lane cycles in 46, and no order of the shared lanes cures
-it. Placement reads -47.4 ps against its -35 ps target, and the block is
+it. The sign-off bench's figure of 47 cycles is measured after 24 idle
+cycles before each area, which the specification does not grant. Placement reads -47.4 ps against its -35 ps target, and the block is
 about twice its planned size, so utilization after placement and the scan
 chain length are over plan. Two mutants survive; the plan's Test section
 gives the proof that one is equivalent and why the other is not caught.
@@ -70,7 +65,7 @@ and the own checks.
 | Clock insertion, slow corner | | clk 362 ps mean, ring_clk 234 ps | flow-l6 |
 | Router violations | 0 | 0 | repair-l7 |
 | Markers of OpenROAD's route checker | 0 | 341 on the ECO's design, 156 after the repair (raw, the checker's tile edges included) | repair-l7 |
-| Routing check (sign-off) | pass | pass: 6 of 7 items, the seventh the stale pending row | repair-l7 |
+| Routing check (sign-off) | pass | pass: 6 of 6 items | signoff-l7 |
 | rtl check (sign-off) | pass | pass: 7 of 7 items; 2,741 of 101,218 points on random cycles | signoff-l7 |
 | DRC, LVS (sign-off) | pass | pass | signoff-l7 |
 | Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 2,042 or 2,043, 1 of 356 (open); all shift correctly | flow-l6 |
