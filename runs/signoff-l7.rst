@@ -98,6 +98,11 @@ the 15 cores stood idle after the first half hour.
 What the pass leaves open
 -------------------------
 
+The pending list of the run (``signoff/pending`` at 707abe4) held only the
+project's own rows, which the command does not judge:
+``placed_setup``, ``floorplan_utilization``, ``floorplan_chain_length``
+and ``intra_latency_seeds``. No row of the command's own checks was needed.
+
 The command's goals check reads the bench's latency figure (47 cycles),
 measured after 24 idle cycles before each area. The project's own rows in
 ``signoff/pending``, which the command does not judge, stay open: the
