@@ -4,7 +4,8 @@
 //   workload      saturated full 16x16 nodes over three superblocks, then a mixed one;
 //                 FIGURE evaluation_cycles (R4, case 1, R2)
 //   latency       idle engine, source sent ahead, every area shape, first areas of nodes,
-//                 sparse nodes; FIGURE intra_latency_cycles (R1, R3, case 3)
+//                 sparse nodes, new rows opened in their second node; FIGURE intra_latency_cycles
+//                 (R1, R3, case 3)
 //   core_reset    core reset with predictions outstanding, access in the first cycle after,
 //                 stale beats dropped, tables reloaded, then a reset while the source streams (R6, R8)
 //   ring_reset    ring reset in mid-packet during traffic, access in the first cycle after,
@@ -13,7 +14,8 @@
 //   bank_swap     swap with a 16x8 area in flight and an inter area stalled, write to the
 //                 busy bank refused, then served (R7)
 //   config        ring writes and reads of every register, hop counts, refusals, back-to-back
-//                 packets that must all be served, then tie-heavy tables and saturating costs
+//                 packets that must all be served, then tie-heavy tables and saturating costs, then
+//                 tables that make each intra mode win over noisy chroma, and zero-sign CfL
 //   long_pred     400-cycle predictions while later nodes continue, more than eight inter
 //                 areas queued (case 2)
 //   source_ahead  source two superblocks ahead of the luma with the predictor stalled,
@@ -23,7 +25,8 @@
 //   crossing      minimum-length core and ring resets swept across a command's crossing (case 5)
 //   narrow_frame  a frame one superblock wide, its luma started at stepped delays after the source;
 //                 then a superblock without areas walked ahead of its source, and one whose
-//                 left-column areas wait for theirs
+//                 left-column areas wait for theirs; then one sent after its left neighbour was
+//                 released, and a row of eight without areas walked while the source is held
 // Every run checks the four-state outputs after reset (R8) and holds scan_en and test_mode
 // at 0 (R11).
 
@@ -1301,6 +1304,52 @@ module pce_tb;
     require(cover_chosen_u_follows_v > 0, "chosen CfL U magnitude that depends on V's sign");
   endtask
 
+  // Superblocks that start a row, each with its first area in the second 16x16 node. The engine
+  // learns that a superblock starts a row only from its first luma beat, and that area must still
+  // meet the latency limit. Each source goes two superblocks ahead of its luma, and some walks end
+  // with a pair of areas, so that the next superblock meets the engine at different points of its
+  // work.
+  localparam int LEADS[16] = '{4, 0, 4, 0, 5, 0, 6, 5, 6, 4, 5, 6, 5, 4, 0, 2};
+  localparam bit TAILS[16] = '{0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 0, 0, 0, 0, 0, 0};
+  task automatic latency_row_starts();
+    int rows = $size(TAILS);
+    sb_c sbs[$];
+    for (int k = 0; k < rows; k++) begin
+      sb_c sb = new();
+      walk_builder builder = new();
+      int lead_beat = -1;
+      int node_end = -1;
+      sb.serial = sb_serial++;
+      sb.col0 = 1;
+      stimulus::make_content(sb, null, 8);
+      builder.build_second_node(sb, walk, area_serial, LEADS[k], TAILS[k]);
+      last_generated = sb;
+      foreach (sb.areas[i]) sb.areas[i].measure_latency = 1;
+
+      // hold the first node's end beat until the engine is idle, then send the rest at once
+      foreach (sb.beats[i]) begin
+        if (lead_beat < 0 && sb.beats[i].area_first) lead_beat = i;
+        if (node_end < 0 && sb.beats[i].end_node != null && sb.beats[i].end_node.level == 1) node_end = i;
+      end
+      for (int i = node_end; i <= lead_beat; i++) sb.beats[i].gate = (i == node_end);
+      sb.beats[lead_beat].area.after_node_start = 1;
+      sbs.push_back(sb);
+    end
+
+    queue_source(sbs[0]);
+    queue_source(sbs[1]);
+    for (int k = 0; k < rows; k++) begin
+      while (!sbs[k].src_complete || (k + 1 < rows && !sbs[k + 1].src_complete)) @(posedge clk);
+      wait_cycles(200);
+      queue_luma(sbs[k]);
+      while (!sbs[k].luma_ended || started_areas != verdict_areas || node_expect.size() > 0) @(posedge clk);
+      wait_cycles(20);
+      if (k + 2 < rows) queue_source(sbs[k + 2]);
+    end
+    drain();
+    $display("latency: worst %0d cycles with the row starts included", latency_worst);
+  endtask
+
   task automatic run_latency();
     sb_c sbs[2];
     walk.p_children = 60;
@@ -1340,6 +1389,8 @@ module pce_tb;
     $display("latency: worst %0d cycles over %0d areas that came at once after an end or cost beat",
              latency_worst_first, latency_first_samples);
     $display("FIGURE intra_latency_cycles %0d", latency_worst);
+    // new rows: the first node has no areas, the second opens at once after its end beat
+    latency_row_starts();
     require(latency_first_samples > 0, "areas right after an end or cost beat measured");
     for (int s = 0; s < 5; s++) require(latency_worst_shape[s] > 0, $sformatf("latency of shape %0d measured", s));
   endtask
@@ -1726,6 +1777,65 @@ module pce_tb;
     drain();
     require(active == 1, "swap to the tie-heavy bank");
     ring_read(REG_STATUS, value);
+    run_steered();
+  endtask
+
+  // Give an intra area another luma mode, on the beat that carries it
+  function automatic void set_luma_mode(area_c a, int mode);
+    a.y_mode[shape_subs(a.shape) - 1] = mode;
+    foreach (a.sb.beats[i])
+      if (a.sb.beats[i].area == a && a.sb.beats[i].area_last) a.sb.beats[i].data[191:188] = 4'(mode);
+  endfunction
+
+  localparam int STEER_SUPERBLOCKS = 8;
+  localparam int STEER_LAMBDA = 65535;
+  localparam int SMOOTH_SUPERBLOCKS = 12;
+
+  // Tables that make one candidate win, so that the verdicts cost each intra mode's prediction and
+  // the zero-sign CfL term. Bank 0 is idle behind the tie-heavy bank, bank 1 behind bank 0.
+  task automatic run_steered();
+    bank_t steer;
+    bank_t zero_sign;
+    sb_c sb;
+    int shown = 0;
+    // every intra mode in turn over 16x8 and 8x16 areas of noisy chroma
+    stimulus::steer_bank(steer);
+    load_bank(0, steer, STEER_LAMBDA);
+    ring_write(REG_CONTROL, 64'h3);
+    walk = default_walk();
+    walk.p_children = 0;
+    walk.p_pair = 100;
+    walk.p_single_pair = 0;
+    walk.p_cost = 0;
+    walk.p_inter = 0;
+    for (int k = 0; k < STEER_SUPERBLOCKS; k++) begin
+      sb = new_superblock(k == 0, 1);
+      stimulus::noisy_chroma(sb);
+      foreach (sb.areas[i]) set_luma_mode(sb.areas[i], shown++ % 13);
+      queue_superblock(sb);
+    end
+    // SMOOTH_PRED rounds two weighted sums at once, so a carry between them is rare: give it more areas
+    for (int k = 0; k < SMOOTH_SUPERBLOCKS; k++) begin
+      sb = new_superblock(0, 1);
+      stimulus::noisy_chroma(sb);
+      foreach (sb.areas[i]) set_luma_mode(sb.areas[i], SMOOTH_PRED);
+      queue_superblock(sb);
+    end
+    drain();
+    require(active == 0, "swap to the steering bank");
+    for (int m = 0; m < 13; m++) require(mode_count[m] > 0, $sformatf("verdicts with chroma mode %0d", m));
+    // zero-sign CfL on every intra area, with inter areas between the costings
+    stimulus::zero_sign_bank(zero_sign);
+    load_bank(1, zero_sign, STEER_LAMBDA);
+    ring_write(REG_CONTROL, 64'h3);
+    walk = default_walk();
+    walk.p_inter = 30;
+    for (int k = 0; k < 2; k++) begin
+      sb = new_superblock(k == 0, k == 0);
+      queue_superblock(sb);
+    end
+    drain();
+    require(active == 1, "swap to the zero-sign bank");
   endtask
 
   task automatic run_long_pred();
@@ -1821,12 +1931,64 @@ module pce_tb;
     drain();
   endtask
 
+  // Superblocks each sent after its left neighbour was released, so that the left column comes
+  // from the edge register
+  task automatic narrow_left_from_edge();
+    sb_c sb;
+    walk = default_walk();
+    walk.p_children = 100;
+    walk.p_inter = 0;
+    walk.p_left_area = 100;
+    for (int k = 0; k < 2; k++) begin
+      wait_cycles(100);
+      sb = new_superblock(0, 0);
+      queue_superblock(sb);
+      drain(30000);
+      $display("[%0t] superblock %0d costed with its left column from the released neighbour", $realtime, sb.serial);
+    end
+  endtask
+
+  // A row of superblocks without areas, walked while their source is held back
+  task automatic narrow_empty_row();
+    sb_c sbs[8];
+    int ahead = 0;
+    walk = default_walk();
+    walk.p_children = 0;
+    walk.p_area8 = 0;
+    walk.p_pair = 0;
+    walk.p_inter = 0;
+
+    // Queue the row with the source stopped
+    src_run = 0;
+    foreach (sbs[k]) begin
+      sbs[k] = new_superblock(0, k == 0);
+      queue_superblock(sbs[k]);
+    end
+    wait_cycles(3000);
+    foreach (sbs[k]) if (sbs[k].luma_ended) ahead++;
+    $display("[%0t] %0d of %0d walks ended with the source held", $realtime, ahead, $size(sbs));
+    require(!sbs[0].src_started, "row walked while its source is held");
+
+    // Release the source and expect every superblock to finish
+    src_run = 1;
+    drain(30000);
+    foreach (sbs[k])
+      if (!sbs[k].luma_ended || !sbs[k].src_complete)
+        fail($sformatf("superblock %0d of the held row never finished", sbs[k].serial));
+  endtask
+
   // A frame one superblock wide, then a row whose superblocks are walked ahead of their source
   task automatic run_narrow_frame();
     sb_c sb;
     sb_c empty_sb;
     sb_c late_sb;
+    bank_t left_mode;
     start_engine();
+    // Make H_PRED win every area from the first frame start on, so that each verdict costs the left
+    // neighbours, which a superblock that starts a row does not have
+    stimulus::one_mode_bank(left_mode, H_PRED);
+    load_bank(1, left_mode, STEER_LAMBDA);
+    ring_write(REG_CONTROL, 64'h3);
     // Column-0 superblocks with the source complete before the luma, which starts a little later
     // each time, so that the first area lands at every point of the engine's work on the node
     walk.p_inter = 0;
@@ -1862,6 +2024,9 @@ module pce_tb;
     src_run = 1;
     drain(30000);
     require(sb_count == NARROW_SUPERBLOCKS + 2, "every superblock walked");
+    require(active == 1, "swap to the bank that makes H_PRED win");
+    narrow_left_from_edge();
+    narrow_empty_row();
   endtask
 
   // Core and ring resets of four ring periods swept across a command's crossing

@@ -371,6 +371,60 @@ package pce_tb_pkg;
     bank[48] = {8{8'd7}};
   endfunction
 
+  // Each luma mode y makes chroma mode y the cheapest, so that the verdict costs that mode
+  static function void steer_bank(output bank_t bank);
+    for (int r = 0; r < 256; r++) begin
+      bank[r][63:32] = random32();
+      bank[r][31:0] = random32();
+    end
+    for (int k = 0; k < 13 * 14; k++) begin
+      int y = k / 14;
+      int m = k % 14;
+      bank[2 * y + m / 8][8 * (m % 8) +: 8] = 8'((m == y) ? 0 : 255);
+    end
+    for (int k = 0; k < 96; k++) bank[32 + 2 * (k / 16) + (k % 16) / 8][8 * (k % 8) +: 8] = 8'(between(0, 15));
+    bank[48] = {8{8'd255}};
+  endfunction
+
+  // One intra chroma mode is the cheapest for every luma mode, so that each verdict costs it
+  static function void one_mode_bank(output bank_t bank, input int mode);
+    for (int r = 0; r < 256; r++) begin
+      bank[r][63:32] = random32();
+      bank[r][31:0] = random32();
+    end
+    for (int k = 0; k < 13 * 14; k++) begin
+      int y = k / 14;
+      int m = k % 14;
+      bank[2 * y + m / 8][8 * (m % 8) +: 8] = 8'((m == mode) ? 0 : 255);
+    end
+    for (int k = 0; k < 96; k++) bank[32 + 2 * (k / 16) + (k % 16) / 8][8 * (k % 8) +: 8] = 8'(between(0, 15));
+    bank[48] = {8{8'd255}};
+  endfunction
+
+  // CfL with U sign ZERO and V sign NEG (joint sign 0) is the cheapest for every luma mode
+  static function void zero_sign_bank(output bank_t bank);
+    for (int r = 0; r < 256; r++) begin
+      bank[r][63:32] = random32();
+      bank[r][31:0] = random32();
+    end
+    for (int k = 0; k < 13 * 14; k++) begin
+      int y = k / 14;
+      int m = k % 14;
+      bank[2 * y + m / 8][8 * (m % 8) +: 8] = 8'((m == 13) ? 0 : 255);
+    end
+    for (int k = 0; k < 96; k++) bank[32 + 2 * (k / 16) + (k % 16) / 8][8 * (k % 8) +: 8] = 8'(between(0, 15));
+    bank[48] = {{7{8'd255}}, 8'd0};
+  endfunction
+
+  // Chroma of independent random samples, so that edge differences take every value
+  static function void noisy_chroma(sb_c sb);
+    for (int y = 0; y < 32; y++)
+      for (int x = 0; x < 32; x++) begin
+        sb.u[y][x] = below(1024);
+        sb.v[y][x] = below(1024);
+      end
+  endfunction
+
   endclass
 
   // Walk generation
@@ -598,6 +652,57 @@ package pce_tb_pkg;
       end else if (node.nx == 0 && node.ny == 0) begin
         emit_area(make_area(node, SHAPE_HORZ4, 0, 2));
         emit_area(make_area(node, SHAPE_HORZ4, 0, 0));
+      end
+      end_b = add_beat(end_beat(node.level, node.nx, node.ny));
+      end_b.end_node = node;
+    endfunction
+
+    // Walk with a cost beat alone in the first 16x16 node and areas in the second, which opens
+    // with the area that covers its chroma block lead (0 and 2 4x4, 4 and 5 8x4, 6 4x8). With
+    // tail set, the last 16x16 node holds a pair of 16x8 areas as well.
+    function void build_second_node(sb_c target, walk_cfg_t c, ref int serial, input int lead, input bit tail);
+      cfg = c;
+      sb = target;
+      area_serial = serial;
+      first_beat = 1;
+      sb.root = new(3, 0, 0);
+      second_node(sb.root, lead, tail);
+      serial = area_serial;
+    endfunction
+
+    function void second_node(node_c node, int lead, bit tail);
+      beat_c end_b;
+      node.sb = sb;
+      if (node.level > 1 || (node.level == 1 && node.nx == 2 && node.ny == 0 && (lead == 0 || lead == 2))) begin
+        int step = (node.level == 3) ? 4 : (node.level == 2) ? 2 : 1;
+        for (int k = 0; k < 4; k++) begin
+          node_c child = new(node.level - 1, node.nx + step * (k % 2), node.ny + step * (k / 2));
+          node.children.push_back(child);
+          second_node(child, lead, tail);
+        end
+      end else if (node.level == 1 && node.nx == 0 && node.ny == 0) begin
+        add_cost(node);
+      end else if (node.level == 1 && node.nx == 2 && node.ny == 0) begin
+        case (lead)
+          4: begin
+            emit_area(make_area(node, SHAPE_HORZ4, 4, 0));
+            emit_area(make_area(node, SHAPE_HORZ4, 4, 2));
+          end
+          5: begin
+            emit_area(make_area(node, SHAPE_HORZ4, 4, 2));
+            emit_area(make_area(node, SHAPE_HORZ4, 4, 0));
+          end
+          default: begin
+            emit_area(make_area(node, SHAPE_VERT4, 4, 0));
+            emit_area(make_area(node, SHAPE_VERT4, 6, 0));
+          end
+        endcase
+      end else if (node.level == 1 && node.nx == 6 && node.ny == 6 && tail) begin
+        emit_area(make_area(node, SHAPE_HORZ4, 12, 12));
+        emit_area(make_area(node, SHAPE_HORZ4, 12, 14));
+      end else if (node.level == 0 && node.nx == 2 && node.ny == lead / 2) begin
+        emit_area(make_area(node, SHAPE_SPLIT, 4, 2 * node.ny));
+        emit_area(make_area(node, SHAPE_HORZ, 4, 2 * node.ny));
       end
       end_b = add_beat(end_beat(node.level, node.nx, node.ny));
       end_b.end_node = node;
