@@ -115,6 +115,21 @@ module lane_reduction #(
   logic       tag_half [1:LATENCY];
   logic [1:0] tag_window [1:LATENCY];
   logic       tag_parity [1:LATENCY];
+  logic       tag_stale [1:LATENCY];
+  logic       restart;
+  logic       stale_now;
+
+  // A block's costing can start again while an earlier costing of it is still in the lanes, after a
+  // first-column correction. The earlier results must not reach the node store after the restart.
+  assign restart = issue_kind == ISSUE_INTRA && issue_first;
+  assign stale_now = tag_stale[LATENCY] || (restart && tag_block[LATENCY] == issue_block);
+
+  always_ff @(posedge clk) begin
+    tag_stale[1] <= 1'b0;
+    for (int d = 2; d <= LATENCY; d++) begin
+      tag_stale[d] <= tag_stale[d-1] || (restart && tag_kind[d-1] == ISSUE_INTRA && tag_block[d-1] == issue_block);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -383,8 +398,12 @@ module lane_reduction #(
   logic [23:0]  block_valid;
   logic         intra_row_send;
   logic         written_row_index;
+  logic         written_cancel;
+  logic         written_take;
 
   assign written_row_index = written_pending == 2'd1;
+  assign written_cancel = restart && written_block == issue_block && written_pending != 2'd0;
+  assign written_take = intra_at_output && tag_last[LATENCY] && !stale_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -392,21 +411,24 @@ module lane_reduction #(
       written_pending <= 2'd0;
       block_valid <= 24'd0;
     end else begin
-      if (issue_kind == ISSUE_INTRA && issue_first) begin
+      if (restart) begin
         block_valid[issue_block] <= 1'b0;
         if (written_block == issue_block) written_valid <= 1'b0;
       end
-      if (intra_row_send) begin
+      // Drop the rows of a restarted block that are still waiting for the port
+      if (written_cancel) begin
+        written_pending <= 2'd0;
+      end else if (intra_row_send) begin
         written_pending <= written_pending - 2'd1;
         if (written_row_index) block_valid[written_block] <= 1'b1;
       end
-      if (intra_at_output && tag_last[LATENCY]) begin
+      if (written_take) begin
         written_valid <= 1'b1;
         written_pending <= 2'd2;
         written_block <= tag_block[LATENCY];
       end
     end
-    if (intra_at_output && tag_last[LATENCY]) begin
+    if (written_take) begin
       for (int m = 0; m < 13; m++) begin
         written_row[row_offset(m) +: 18] <= intra_sum_next[m];
       end
@@ -1078,7 +1100,7 @@ module lane_reduction #(
       assert (!(final_valid && !context_intra_ok[final_parity])) else $error("best intra mode not ready at the area decision");
       assert (!(area_push && context_busy[push_parity])) else $error("area context overwritten");
       assert (!(area_valid && area_inter && (inter_write - inter_read) == 3'd4)) else $error("inter descriptor queue overflow");
-      assert (!(intra_at_output && tag_last[LATENCY] && written_pending != 2'd0)) else $error("intra rows overwritten before written");
+      assert (!(written_take && written_pending != 2'd0)) else $error("intra rows overwritten before written");
       assert (!(product_valid && product_dest == DEST_UV_HIGH && product_entry == 4'd12 && context_busy[!product_parity]
                 && !context_intra_started[!product_parity])) else $error("uv-mode rates overwritten before the previous area used them");
       assert (!(area_push && refilling)) else $error("area started during a rate cache refill");
