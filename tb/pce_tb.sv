@@ -7,10 +7,12 @@
 //                 sparse nodes, new rows opened in their second node; FIGURE intra_latency_cycles
 //                 (R1, R3, case 3)
 //   core_reset    core reset with predictions outstanding, access in the first cycle after,
-//                 stale beats dropped, tables reloaded, then a reset while the source streams (R6, R8)
+//                 stale beats dropped, tables reloaded, then a reset while the source streams (R6, R8),
+//                 then minimum-length resets stepped over an inter and an intra costing
 //   ring_reset    ring reset in mid-packet during traffic, access in the first cycle after,
 //                 configuration kept
-//   backpressure  random valid and ready on every port, long verdict stalls
+//   backpressure  random valid and ready on every port, long verdict stalls, then a verdict port
+//                 slower than the evaluations with zero-sign CfL
 //   bank_swap     swap with a 16x8 area in flight and an inter area stalled, write to the
 //                 busy bank refused, then served (R7)
 //   config        ring writes and reads of every register, hop counts, refusals, back-to-back
@@ -1480,6 +1482,81 @@ module pce_tb;
     repeat (5) @(posedge ring_clk);
     #0.1 rst_n = 1;
     wait_cycles(100);
+    sweep_core_reset(1);
+    sweep_core_reset(0);
+  endtask
+
+  localparam int SWEEP_LAMBDA = 650;
+  localparam int SWEEP_QUIET = 64;
+
+  // Configure the engine again after a core reset, which leaves bank 0 in its SRAM
+  task automatic restart_engine();
+    luma_run = 1;
+    src_run = 1;
+    ring_lenient_until = ring_cycle + 40;
+    ring_write(REG_TABLE_VALID, 64'h1);
+    ring_write(REG_LAMBDA0, SWEEP_LAMBDA);
+    enable_engine();
+  endtask
+
+  // Send a frame of one 16x16 node with two 16x8 areas, its source first, and return the last area
+  task automatic send_corner(bit inter, output area_c last);
+    sb_c sb;
+    walk = default_walk();
+    walk.p_inter = inter ? 100 : 0;
+    sb = new_corner_superblock(1);
+    queue_source(sb);
+    while (!sb.src_complete) @(posedge clk);
+    queue_luma(sb);
+    last = sb.areas[sb.areas.size() - 1];
+  endtask
+
+  // Return the cycle of the area's last prediction return beat (inter) or last luma beat (intra)
+  task automatic costing_start(area_c a, output longint at);
+    if (a.inter) begin
+      while (!a.returned) @(posedge clk);
+      at = a.response_cycle;
+    end else begin
+      while (!a.complete) @(posedge clk);
+      at = a.last_cycle;
+    end
+  endtask
+
+  // Hold rst_n low for the minimum time, then expect no verdict while nothing is sent
+  task automatic short_core_reset();
+    #0.1 rst_n = 0;
+    drop_core_state();
+    #32;
+    rst_n = 1;
+    repeat (SWEEP_QUIET) begin
+      @(posedge clk);
+      if (verdict_valid === 1'b1) fail($sformatf("verdict 0x%016h after a core reset with nothing sent", verdict_data));
+    end
+  endtask
+
+  // Step a minimum-length core reset one cycle at a time across the costing of the last area of a
+  // frame, from its last prediction return beat or last luma beat up to its verdict
+  task automatic sweep_core_reset(bit inter);
+    area_c a;
+    longint start;
+    int span;
+    string kind = inter ? "inter" : "intra";
+    restart_engine();
+    send_corner(inter, a);
+    costing_start(a, start);
+    drain();
+    span = int'(a.verdict_cycle - start);
+    $display("[%0t] %s costing: verdict %0d cycles after its start, sweeping the core reset over it", $realtime,
+             kind, span);
+    short_core_reset();
+    for (int delay = 0; delay <= span; delay++) begin
+      restart_engine();
+      send_corner(inter, a);
+      costing_start(a, start);
+      while (cycle < start + delay) @(posedge clk);
+      short_core_reset();
+    end
+    require(span > 0, $sformatf("core resets swept over an %s costing", kind));
   endtask
 
   task automatic run_ring_reset();
@@ -1570,6 +1647,46 @@ module pce_tb;
     verdict_ready_percent = 60;
     drain();
     require(cover_area_queue_stall > 1000, "verdict port held while areas wait");
+    slow_verdicts();
+  endtask
+
+  localparam int SLOW_LAMBDA = 65535;
+  localparam int SLOW_VERDICT_PERCENT = 2;
+  localparam int SLOW_SUPERBLOCKS = 8;
+
+  // A verdict port slower than the evaluations, so that area starts wait for room in the verdict
+  // queue and the node queue fills. Zero-sign CfL wins every intra area, so that its verdict holds
+  // the U-plane DC cost.
+  task automatic slow_verdicts();
+    bank_t zero_sign;
+    sb_c sb;
+    int stalls = cover_area_queue_stall;
+    int nodes_due = 0;
+    stimulus::zero_sign_bank(zero_sign);
+    load_bank(1, zero_sign, SLOW_LAMBDA);
+    ring_write(REG_CONTROL, 64'h3);
+    luma_gap = 0;
+    src_gap = 0;
+    rsp_gap = 0;
+    req_ready_percent = 100;
+    // full nodes alternate with the default walk, whose nodes often end back to back
+    walk = default_walk();
+    for (int k = 0; k < SLOW_SUPERBLOCKS; k++) begin
+      walk.full = k % 2 == 0;
+      sb = new_superblock(k == 0, k == 0);
+      queue_superblock(sb);
+    end
+    verdict_ready_percent = SLOW_VERDICT_PERCENT;
+    while (luma_q.size() > 0) begin
+      if (node_expect.size() > nodes_due) nodes_due = node_expect.size();
+      @(posedge clk);
+    end
+    verdict_ready_percent = 100;
+    drain();
+    $display("[%0t] slow verdict port: at most %0d node verdicts due", $realtime, nodes_due);
+    require(active == 1, "swap to the zero-sign bank");
+    require(cover_area_queue_stall > stalls + 1000, "verdict port slower than the evaluations");
+    require(nodes_due > 16, "node verdicts due beyond the node queue");
   endtask
 
   task automatic run_bank_swap();
