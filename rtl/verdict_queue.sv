@@ -92,7 +92,7 @@ module verdict_queue (
 
   assign area_push = res_valid & ~take_bypass;
   assign area_pop = take_area;
-  assign node_push = node_verdict_valid & node_verdict_ready;
+  assign node_push = node_verdict_valid;
   assign node_pop = take_node;
   assign node_count_next = node_count + {4'd0, node_push} - {4'd0, node_pop};
 
@@ -134,7 +134,15 @@ module verdict_queue (
       node_read <= node_read + {3'd0, node_pop};
       node_count <= node_count_next;
       node_empty <= node_count_next == 5'd0;
-      node_verdict_ready <= node_count_next < 5'(DEPTH);
+      // The comparator takes an end event on ready and delivers its verdict a cycle later without
+      // holding it, so ready leaves room for one verdict that is already on its way
+      node_verdict_ready <= node_count_next < 5'(DEPTH - 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(node_verdict_valid && node_count == 5'(DEPTH))) else $error("node verdict arrived at a full queue");
     end
   end
 
