@@ -683,7 +683,10 @@ Core reset alone (``rst_n``)
    and the predictor with the same reset, so after it no prediction is
    outstanding and both streams restart at a superblock boundary. As a guard,
    once accepting, the intake takes and drops luma beats until a beat with
-   ``sb_start``, and counts superblocks and area tags from 0 again.
+   ``sb_start``, and counts superblocks and area tags from 0 again. The
+   first superblock after the reset must lie in the frame's first column,
+   because the left neighbours of any other superblock come from the edge
+   register, which the reset leaves undefined.
 
 Ring reset alone (``ring_rst_n``)
    Clears the ring node. ``ring_out`` is 0x00 in every cycle in which the
@@ -697,7 +700,12 @@ Crossing
    acknowledge with the command held stable. It is applied whole or not at
    all. If the core is in reset, or enters reset before acknowledging, the
    command is refused. If the ring resets during a command, the core either
-   has applied it or does not apply it.
+   has applied it or does not apply it. The ring sees the acknowledge through
+   its synchronizer, so a command can also come back refused when the core
+   applied it up to about 30 ``clk`` cycles before its reset began. The reset
+   undoes a register write applied then. A table row write leaves its data in
+   the SRAM, but the reset clears ``TABLE_VALID``, and the tables must be
+   loaded again before the bank is marked valid.
 
 Scan and test
 -------------

@@ -383,8 +383,8 @@ and the chains are stitched by location after the first global placement:
 stage. SRAM chip enables are forced low while ``scan_en`` is 1. ``scan_en``
 gets its own buffer tree.
 
-The sign-off command's mutants check leaves two survivors, which are not
-killed by any test:
+The sign-off command's mutants check, in its default draw, leaves three
+survivors, which are not killed by any test:
 
 * ``ack_wait_low`` of the ring node held at 0 is equivalent at the clocks of
   the port table. It changes the node's refusal only in the one ring cycle
@@ -405,6 +405,19 @@ killed by any test:
   latency that the design itself needs there. The specification gives no
   cycle schedule that would tell the two apart, so the mutant remains a
   survivor.
+* The table write's bank register loaded in every cycle, not only with a
+  table write, differs only while a write waits for a cycle without a rate
+  read of its bank. That wait lasts at most four cycles, and the bank field
+  changes only with the next command, which comes at least 11 ring cycles
+  later at the clocks of the port table.
+
+Draws with other seeds (``--seed``) pick other mutants. Their survivors,
+and the tests that now catch most of them, are in run mutants-review. The
+survivors that remain there are equivalent, or equivalent under a
+condition of the specification, with the argument given in that record, or
+change only cycle timing that the specification does not fix. Such draws
+can miss the 85% bar, because the command counts only the equivalences
+that it proves itself.
 
 Sign-off set-up
 ---------------

@@ -131,6 +131,19 @@ out fill.
      - 0
      - 285,858
      - 77.0%
+   * - `flow-l9 <flow-l9.rst>`_
+     - 4dc40d7
+     - 4
+     - GDS, sign-off in parts
+     - +7.6
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 283,836
+     - 76.7%
 
 Records of runs other than the flow: `latency-s40 <latency-s40.rst>`_, the
-latency run over seeds 1 to 40 and the cause of its misses.
+latency run over seeds 1 to 40 and the cause of its misses, and
+`mutants-review <mutants-review.rst>`_, draws of the mutants check with
+other seeds, which led to the RTL changes of flow-l9.

@@ -1,0 +1,93 @@
+Layout of the fixed RTL (flow-l9)
+=================================
+
+The RTL of 4dc40d7, which fixes the two faults that run mutants-review
+found (the left-edge costing race and the lost node verdict), taken
+through the unchanged flow of repair-l7 to GDS with ``make BUILD=build/l9
+THREADS=4 gds``, from 19:57 to about 20:40 on a machine that had rebuilt
+repair-l7's layout with the same figures first (setup +7.9 ps, hold
++7.4 ps, 285,858 cells, 158 marked nets).
+
+.. image:: img/flow-l9.png
+   :alt: final layout of run flow-l9
+   :width: 600
+
+Results
+-------
+
+==================================  ======================  ======================
+Step                                flow-l6 and repair-l7   flow-l9 (4dc40d7)
+==================================  ======================  ======================
+Synthesized cells                   154,651                 156,961
+Flip-flops                          33,036                  33,043
+Placed setup at SS                  -47.4 ps, TNS -6.87 ns  -22.4 ps, TNS -0.79 ns
+Placed hold                         +18.4 ps                +18.2 ps
+Utilization after placement         74.6%                   74.5%
+Setup at global route               -2.9 ps                 -9.7 ps, TNS -33.2 ps
+Repaired on global routes           +7.3 ps, +6.6 ps        +7.6 ps, +6.0 ps
+Setup and hold, routed, extracted   +8.1 ps, +5.3 ps        +7.6 ps, +5.3 ps
+After the ECO                       +8.1 ps, +7.4 ps        +7.6 ps, +7.1 ps
+Markers of OpenROAD's route checker 341 on 158 nets         258 on 162 nets
+Final setup and hold at SS          +7.9 ps, +7.4 ps        +7.6 ps, +7.1 ps
+Final cells without fill            285,858                 283,836
+Final utilization                   77.0%                   76.7%
+==================================  ======================  ======================
+
+The RTL changes add a stale flag to the lane tags and comparators on the
+block number, and lower the node queue's ready a place earlier. A build of
+the first change alone gave 155,214 cells, so most of the 2,310 more cells
+follow from synthesis mapping the whole design differently rather than from
+the two-line queue change itself. The
+placed slack now meets the placement target of -35 ps, although the
+changes do not touch the paths that set it before (the cost lanes' SATD
+and row sums), so the gain rests on that mapping and may not hold for
+another RTL.
+
+Own checks on the final layout
+------------------------------
+
+.. code-block:: text
+
+   check_trunk: clk: 160 trunk nets, 783 leaf nets
+   check_trunk: 0 violations, 0 unparsed statements
+   slvt_share: SLVT share 17.40% (limit 25%)
+   scan: PASS all 17 chains
+   reset_x: PASS
+   check_floorplan: 0 failures
+   OPEN placed utilization 74.5% within 55..68% (listed as floorplan_utilization)
+   equivalence: build/l9/final/pce.v is equal to the RTL
+
+Clock report at the slow corner, on wires estimated from placement: ``clk``
+reaches 20,853 free flops with 13.7 ps of skew and 11,834 gated flops with
+19.0 ps, at a mean insertion of 330 ps; ``ring_clk`` has 3.0 ps of skew at
+207 ps.
+
+Sign-off checks run so far
+--------------------------
+
+Two runs with ``--only``, ``-D build=build/l9``: lock, size, design, bench
+and coverage, then structure, equiv, placement, crossings, lvs, grid,
+gatesim and drc.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 61 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  bench        16 of 16 items passed, 227 s
+   PASS  coverage     3 of 3 items passed, 373 s
+   PASS  structure    7 of 7 items passed, 139 s
+   PASS  equiv        6 of 6 items passed, 270 s
+   PASS  placement    4 of 4 items passed, 286 s
+   PASS  crossings    9 of 9 items passed, 441 s
+   PASS  lvs          7 of 7 items passed, 717 s
+   PASS  grid         7 of 7 items passed, 891 s
+   PASS  gatesim      24 of 24 items passed, 904 s
+   PASS  drc          3 of 3 items passed, 1326 s
+           note: 90887 markers lie in 14 rules that stock blocks break too, and are not judged
+   figures: bench_lanes=4 bench_evaluation_cycles=23 bench_intra_latency_cycles=47 synth_cells=1.5696e+05
+
+The mutants check on this RTL and bench is in run mutants-review (default
+draw: PASS). The full sign-off run of this layout has not been made, so
+the layout is not signed off. The latency sweep (``make latency-seeds``)
+still misses 48 cycles on seeds 10 and 11 (60 and 50 cycles).

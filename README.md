@@ -10,68 +10,78 @@ the partition at every node of the tree and reports the decisions. It is one
 flat ASAP7 block with 15 SRAM macros, targeted at 1.45 GHz at the slow corner
 under a ten-year ageing grade.
 
-![final layout](runs/img/repair-l7.png)
+![final layout](runs/img/flow-l9.png)
 
 ## Status
 
-The layout of run [repair-l7](runs/repair-l7.rst) (the frozen RTL of
-0184594, the layout settings of 5557031 and the marker repair stage of
-3fb0c2b) is **signed off**: the full sign-off run
-[signoff-l7](runs/signoff-l7.rst) at commit 707abe4 ended with SIGNOFF PASS
-in both modes at SS, TT and FF, 28 checks passed and six not applicable.
-Setup and hold are met in both modes at every corner (+12.1 ps of setup at
-SS, +7.5 ps of hold at FF). Later commits change the bench, documents and
-open items only; the bench and coverage checks pass on the current bench,
-and its mutants check leaves the same two survivors.
+The current design is **not signed off**. Draws of the mutants check with
+other seeds (run [mutants-review](runs/mutants-review.rst)) led to bench
+changes that found two faults in the RTL that had been signed off: a
+left-edge chroma block could take the intra costs of an earlier costing
+after a first-column correction, and a node verdict was lost when two
+nodes ended back to back against a nearly full node queue. Both are fixed
+(6fcdba5 and 4dc40d7), and the layout of the fixed RTL, run
+[flow-l9](runs/flow-l9.rst), meets setup and hold at SS by the flow's own
+timing (+7.6 ps and +7.1 ps). On that layout the sign-off checks lock,
+size, design, bench, coverage, structure, equiv, placement, crossings,
+lvs, grid, gatesim and drc pass, and the mutants check's default draw passes;
+the full sign-off run has not been made yet.
+
+The previous layout, run [repair-l7](runs/repair-l7.rst) with the RTL of
+0184594, passed the full sign-off run [signoff-l7](runs/signoff-l7.rst)
+(SIGNOFF PASS in both modes at SS, TT and FF), but it carries both faults.
 
 Open items are listed in `signoff/pending`. The latency run misses 48
 cycles on 10 of 40 seeds (run [latency-s40](runs/latency-s40.rst)): at four
 lanes a 16x8 or 8x16 area whose 8x4 or 4x8 block the lanes have not costed
 ahead needs 48 lane cycles in 46, and no order of the shared lanes cures
 it. The sign-off bench's figure of 47 cycles is measured after 24 idle
-cycles before each area, which the specification does not grant. Placement reads -47.4 ps against its -35 ps target, and the block is
-about twice its planned size, so utilization after placement and the scan
-chain length are over plan. Two mutants survive; the plan's Test section
-gives the proof that one is equivalent and why the other is not caught.
-The RTL is frozen (see [RTL freeze](#rtl-freeze)).
+cycles before each area, which the specification does not grant. The
+block is about twice its planned size, so utilization after placement and
+the scan chain length are over plan. The mutants check's default draw
+leaves three survivors, and draws with seeds 2 and 4 miss its bar at 25 of
+30; the plan's Test section and run mutants-review give the arguments for
+those that no test catches.
 
 ## Targets and results
 
-Each figure names the run that made it: `flow-l6` for the layout of the
-current RTL (commit 0184594 with the layout settings of 5557031),
-`repair-l7` for the same layout after the marker repair (3fb0c2b), which is
-the current flow, and `signoff-l7` for the sign-off run on that layout.
-Sign-off figures come from the sign-off command, the others from the flow
-and the own checks.
+Each figure names the run that made it. `flow-l9` is the layout of the
+current RTL (4dc40d7) with the current flow, and the sign-off checks named
+so far in its record. `signoff-l7` is the full sign-off run on the previous
+layout (RTL of 0184594, run repair-l7), whose timing figures are kept here
+until the current layout has its own full run. Sign-off figures come from
+the sign-off command, the others from the flow and the own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | +12.1 ps / +121.6 ps / +158.9 ps | signoff-l7 |
-| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | signoff-l7 |
-| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +0.53 / +2.49 / +3.41 ns | signoff-l7 |
-| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps | signoff-l7 |
-| Setup and hold at SS, flow's own timing, routed | >= 0 | +7.9 ps, +7.4 ps after the marker repair (+8.1 ps, +7.4 ps before) | repair-l7 |
-| Setup after placement | -35 ps or better | -47.4 ps, TNS -6.87 ns (open) | flow-l6 |
+| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | +12.1 ps / +121.6 ps / +158.9 ps on the previous layout | signoff-l7 |
+| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps on the previous layout | signoff-l7 |
+| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +0.53 / +2.49 / +3.41 ns on the previous layout | signoff-l7 |
+| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps on the previous layout | signoff-l7 |
+| Setup and hold at SS, flow's own timing, final | >= 0 | +7.6 ps, +7.1 ps | flow-l9 |
+| Setup after placement | -35 ps or better | -22.4 ps, TNS -0.79 ns | flow-l9 |
 | Lanes | 4 to 10, nearest 80,000 cells | 4 | ci-l4 |
-| Synthesized cells (planned about 80,000) | 160,000 limit in the lock | 154,651 | flow-l6 |
-| Final cells, without fill | | 285,858 | flow-l6 |
-| Cycles per 4x4 evaluation x lanes | <= 96 | 23 x 4 = 92 | flow-l6 |
-| Intra latency minus 128 / lanes | <= 16 | 47 - 32 = 15 on the bench's seed and the coverage build (signoff-l7); up to 61 - 32 on 10 of 40 seeds (open) | latency-s40 |
+| Synthesized cells (planned about 80,000) | 160,000 limit in the lock | 156,961 | flow-l9 |
+| Final cells, without fill | | 283,836 | flow-l9 |
+| Cycles per 4x4 evaluation x lanes | <= 96 | 23 x 4 = 92 | flow-l9 |
+| Intra latency minus 128 / lanes | <= 16 | 47 - 32 = 15 on the bench's seed and the coverage build; up to 61 - 32 on 10 of 40 seeds (open) | flow-l9, latency-s40 |
 | Utilization at floorplan | 60% | 59.3% | flow-l6 |
-| Utilization after placement | 55 to 68% | 74.6% (open); 77.0% final | flow-l6 |
+| Utilization after placement | 55 to 68% | 74.5% (open); 76.7% final | flow-l9 |
 | Outline | 1.2:1 | 261.79 x 218.16 um core, 266.11 x 222.48 um die | flow-l6 |
-| SLVT share | <= 25% | 19.48% of 278,831 cells | flow-l6 |
-| Clock skew, slow corner, flops | | clk 21.7 ps free, 24.5 ps gated; ring_clk 2.7 ps | flow-l6 |
-| Clock insertion, slow corner | | clk 362 ps mean, ring_clk 234 ps | flow-l6 |
-| Router violations | 0 | 0 | repair-l7 |
-| Markers of OpenROAD's route checker | 0 | 341 on the ECO's design, 156 after the repair (raw, the checker's tile edges included) | repair-l7 |
-| Routing check (sign-off) | pass | pass: 6 of 6 items | signoff-l7 |
-| rtl check (sign-off) | pass | pass: 7 of 7 items; 2,741 of 101,218 points on random cycles | signoff-l7 |
-| DRC, LVS (sign-off) | pass | pass | signoff-l7 |
-| Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 2,042 or 2,043, 1 of 356 (open); all shift correctly | flow-l6 |
-| Clock trunk on M6 and M7, reserved M7 tracks free | no violation | 0 violations | flow-l6 |
-| Mutation bars | 26 of 30, 14 of 20 | met, 2 survivors (one proved equivalent) | signoff-l7 |
-| Line and branch coverage | 90% | pass (3 of 3 items) | signoff-l7 |
+| SLVT share | <= 25% | 17.40% of 276,809 cells | flow-l9 |
+| Clock skew, slow corner, flops | | clk 13.7 ps free, 19.0 ps gated; ring_clk 3.0 ps | flow-l9 |
+| Clock insertion, slow corner | | clk 330 ps mean, ring_clk 207 ps | flow-l9 |
+| Router violations | 0 | 0 | flow-l9 |
+| Markers of OpenROAD's route checker | 0 | 258 on the ECO's design, their 162 nets routed again (raw, the checker's tile edges included) | flow-l9 |
+| Routing check (sign-off) | pass | pass on the previous layout; not run on flow-l9 | signoff-l7 |
+| rtl check (sign-off) | pass | pass on the previous RTL; not run on 4dc40d7 | signoff-l7 |
+| LVS, grid, placement, gatesim (sign-off) | pass | pass | flow-l9 |
+| DRC (sign-off) | pass | pass (125 of 621 windows; a second draw passed on the previous layout) | flow-l9 |
+| Equivalence of the final netlist with the RTL | equal | equal (eqcheck, and the sign-off equiv check) | flow-l9 |
+| Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 2,042 or 2,043, 1 of 356 (open); all shift correctly | flow-l9 |
+| Clock trunk on M6 and M7, reserved M7 tracks free | no violation | 0 violations | flow-l9 |
+| Mutation bars | 26 of 30, 14 of 20 | met by the default draw, 3 survivors; seeds 2 and 4 reach 25 of 30 | mutants-review |
+| Line and branch coverage | 90% | pass (3 of 3 items) | flow-l9 |
 
 ## RTL freeze
 
@@ -95,10 +105,21 @@ freeze:
   (51 to 61 cycles), and so did the coverage build's, because two node sets
   let a node that follows a node without areas be read too late. The
   scheduler now holds three (run flow-l6).
+* 6fcdba5: with H_PRED made to win every area, the narrow_frame run failed
+  at area 22 of superblock 11 on every seed (before that change to the
+  bench, on seeds 2, 6, 12 and 14). A left-edge block costed again after a
+  first-column correction took the results of its first costing, which
+  were still in the lanes. Such results are now marked stale and not
+  written (run mutants-review).
+* 4dc40d7: with a slow verdict port the backpressure run lost a node
+  verdict, because the comparator delivers a verdict a cycle after it takes
+  the end event, and the node queue had filled in between. The queue's
+  ready now leaves room for that verdict (run mutants-review).
 
 The bench changed after the freeze to skip the ring's outputs before its
 first reset, which the gate-level runs from random starts needed (fa0d4dd),
-and to catch four mutants that had survived (485100b).
+to catch four mutants that had survived (485100b), and to catch the
+survivors of other draws of the mutants check (725412d and bc2bea2).
 
 Coverage runs in CI with the bench and its mutants since the coverage
 build's latency run passes (run flow-l6).
