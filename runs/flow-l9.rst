@@ -91,3 +91,20 @@ The mutants check on this RTL and bench is in run mutants-review (default
 draw: PASS). The full sign-off run of this layout has not been made, so
 the layout is not signed off. The latency sweep (``make latency-seeds``)
 still misses 48 cycles on seeds 10 and 11 (60 and 50 cycles).
+
+Previous layout, rebuilt
+------------------------
+
+Before the RTL changes, repair-l7's layout was rebuilt on this machine with
+``make BUILD=build/l7 THREADS=4 gds`` (setup +7.9 ps, hold +7.4 ps, 285,858
+cells, 158 marked nets, as recorded), and the sign-off DRC check was run on
+another draw of windows with ``--only drc --seed 2``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1766 s
+           note: the deck ran on 125 of the die's 621 windows; --seed draws others
+           note: 89992 markers lie in 14 rules that stock blocks break too, and are not judged
+
+Together with the full run's draw, at most 250 of the 621 windows have been
+checked on that layout, and 125 on this one.
