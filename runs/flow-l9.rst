@@ -92,6 +92,27 @@ draw: PASS). The full sign-off run of this layout has not been made, so
 the layout is not signed off. The latency sweep (``make latency-seeds``)
 still misses 48 cycles on seeds 10 and 11 (60 and 50 cycles).
 
+A second draw of DRC windows on this layout, ``--only drc --seed 2``,
+passed as well (3 of 3 items, 125 other windows of 621).
+
+CI trial
+--------
+
+``.ci/run`` in a clean clone of e2d4a51 with an empty environment and HOME,
+4 threads, beside the sign-off timing run: every step passed in about 35
+minutes (21:10 to 21:45), and its placed design read the same -22.4 ps.
+
+.. code-block:: text
+
+   ci: final passed
+   ci: check-floorplan-bad passed
+   ci: checks passed
+   ci: checks-bad passed
+   ci: early passed
+   ci: equiv-final passed
+   ci: function passed
+   ci: every step passed
+
 Previous layout, rebuilt
 ------------------------
 
@@ -107,4 +128,4 @@ another draw of windows with ``--only drc --seed 2``:
            note: 89992 markers lie in 14 rules that stock blocks break too, and are not judged
 
 Together with the full run's draw, at most 250 of the 621 windows have been
-checked on that layout, and 125 on this one.
+checked on that layout, and at most 250 on this one.

@@ -76,7 +76,7 @@ the sign-off command, the others from the flow and the own checks.
 | Routing check (sign-off) | pass | pass on the previous layout; not run on flow-l9 | signoff-l7 |
 | rtl check (sign-off) | pass | pass on the previous RTL; not run on 4dc40d7 | signoff-l7 |
 | LVS, grid, placement, gatesim (sign-off) | pass | pass | flow-l9 |
-| DRC (sign-off) | pass | pass (125 of 621 windows; a second draw passed on the previous layout) | flow-l9 |
+| DRC (sign-off) | pass | pass on two draws of 125 of the 621 windows | flow-l9 |
 | Equivalence of the final netlist with the RTL | equal | equal (eqcheck, and the sign-off equiv check) | flow-l9 |
 | Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 2,042 or 2,043, 1 of 356 (open); all shift correctly | flow-l9 |
 | Clock trunk on M6 and M7, reserved M7 tracks free | no violation | 0 violations | flow-l9 |
