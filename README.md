@@ -171,8 +171,8 @@ The test command, which CI runs through `.ci/run`, is:
 It takes the flow at full size to the final layout, and runs the bench,
 its coverage and its mutants, the early sign-off run on the placed DEF, the flow's own slack
 of the placed and final designs, the equivalence of the final netlist with
-the RTL, and the own checks with their planted faults; it took 50 minutes
-at 4 threads in run repair-l7. The routing and repair stages
+the RTL, and the own checks with their planted faults; it took about 35 minutes
+at 4 threads in run flow-l9. The routing and repair stages
 stop on any marker that the router leaves and on open or dangling wires,
 and the final stage on an illegal placement and on a supply that is not in
 one piece. A check that fails and is not listed in `signoff/pending` fails
