@@ -65,7 +65,7 @@ reaches 20,853 free flops with 13.7 ps of skew and 11,834 gated flops with
 Sign-off checks run so far
 --------------------------
 
-Two runs with ``--only``, ``-D build=build/l9``: lock, size, design, bench
+Runs with ``--only``, ``-D build=build/l9``: lock, size, design, bench
 and coverage, then structure, equiv, placement, crossings, lvs, grid,
 gatesim and drc.
 
@@ -87,9 +87,37 @@ gatesim and drc.
            note: 90887 markers lie in 14 rules that stock blocks break too, and are not judged
    figures: bench_lanes=4 bench_evaluation_cycles=23 bench_intra_latency_cycles=47 synth_cells=1.5696e+05
 
+A third run, ``--only parasitics,slack,corners`` (3,407 s, beside the CI
+trial), gave:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 3397 s
+   PASS  slack        36 of 36 items passed, 3405 s
+           note: paths that touch fakeram7_128x64, fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 3407 s
+   figures: period_ns=0.689 setup_slack_ns=0.012469 hold_slack_ns=0.007056
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup        Hold
+=====  ======  ===========  ==========
+func   SS      +0.0125      +0.0214
+func   TT      +0.1263      +0.0129
+func   FF      +0.1685      +0.0071
+shift  SS      +3.3221      +0.0214
+shift  TT      +4.2733      +0.0129
+shift  FF      +4.7290      +0.0071
+=====  ======  ===========  ==========
+
+Slack in ns from the slack check's items. The worst setup path at SS runs
+in the lane reduction (``tag_half[7]`` to ``step_value``), the worst hold
+path is a scan shift into the comparator's event queue. Setup figures of
+paths through the SRAMs are estimates, since their timing views are
+typical only.
+
 The mutants check on this RTL and bench is in run mutants-review (default
 draw: PASS). The full sign-off run of this layout has not been made, so
-the layout is not signed off. The latency sweep (``make latency-seeds``)
+the layout is not signed off: the checks rtl, macros, electrical, power, ir, clocks, sdc, constrained, exceptions, routing, mutants within the run, goals and record have not run on it. The latency sweep (``make latency-seeds``)
 still misses 48 cycles on seeds 10 and 11 (60 and 50 cycles).
 
 A second draw of DRC windows on this layout, ``--only drc --seed 2``,

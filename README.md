@@ -24,7 +24,8 @@ nodes ended back to back against a nearly full node queue. Both are fixed
 [flow-l9](runs/flow-l9.rst), meets setup and hold at SS by the flow's own
 timing (+7.6 ps and +7.1 ps). On that layout the sign-off checks lock,
 size, design, bench, coverage, structure, equiv, placement, crossings,
-lvs, grid, gatesim and drc pass, and the mutants check's default draw passes;
+lvs, grid, gatesim, drc, parasitics, slack and corners pass, with +12.5 ps
+of setup at SS and +7.1 ps of hold at FF in the functional mode, and the mutants check's default draw passes;
 the full sign-off run has not been made yet.
 
 The previous layout, run [repair-l7](runs/repair-l7.rst) with the RTL of
@@ -48,16 +49,16 @@ those that no test catches.
 Each figure names the run that made it. `flow-l9` is the layout of the
 current RTL (4dc40d7) with the current flow, and the sign-off checks named
 so far in its record. `signoff-l7` is the full sign-off run on the previous
-layout (RTL of 0184594, run repair-l7), whose timing figures are kept here
-until the current layout has its own full run. Sign-off figures come from
+layout (RTL of 0184594, run repair-l7), for the checks not yet run on the
+current one. Sign-off figures come from
 the sign-off command, the others from the flow and the own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | +12.1 ps / +121.6 ps / +158.9 ps on the previous layout | signoff-l7 |
-| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps on the previous layout | signoff-l7 |
-| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +0.53 / +2.49 / +3.41 ns on the previous layout | signoff-l7 |
-| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | +22.9 / +13.8 / +7.5 ps on the previous layout | signoff-l7 |
+| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | +12.5 ps / +126.3 ps / +168.5 ps | flow-l9 |
+| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +21.4 / +12.9 / +7.1 ps | flow-l9 |
+| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +3.32 / +4.27 / +4.73 ns | flow-l9 |
+| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | +21.4 / +12.9 / +7.1 ps | flow-l9 |
 | Setup and hold at SS, flow's own timing, final | >= 0 | +7.6 ps, +7.1 ps | flow-l9 |
 | Setup after placement | -35 ps or better | -22.4 ps, TNS -0.79 ns | flow-l9 |
 | Lanes | 4 to 10, nearest 80,000 cells | 4 | ci-l4 |
