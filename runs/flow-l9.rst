@@ -117,7 +117,7 @@ typical only.
 
 The mutants check on this RTL and bench is in run mutants-review (default
 draw: PASS). The full sign-off run of this layout has not been made, so
-the layout is not signed off: the checks rtl, macros, electrical, power, ir, clocks, sdc, constrained, exceptions, routing, mutants within the run, goals and record have not run on it. The latency sweep (``make latency-seeds``)
+the layout is not signed off. A fourth run, ``--only macros,electrical``, passed both (electrical 13 of 13 items, macros 15 of 15). The checks rtl, power, ir, clocks, sdc, constrained, exceptions, routing, goals and record have not run on it, and mutants only alone. The latency sweep (``make latency-seeds``)
 still misses 48 cycles on seeds 10 and 11 (60 and 50 cycles).
 
 A second draw of DRC windows on this layout, ``--only drc --seed 2``,

@@ -24,7 +24,8 @@ nodes ended back to back against a nearly full node queue. Both are fixed
 [flow-l9](runs/flow-l9.rst), meets setup and hold at SS by the flow's own
 timing (+7.6 ps and +7.1 ps). On that layout the sign-off checks lock,
 size, design, bench, coverage, structure, equiv, placement, crossings,
-lvs, grid, gatesim, drc, parasitics, slack and corners pass, with +12.5 ps
+lvs, grid, gatesim, drc, parasitics, slack, corners, electrical and
+macros pass, with +12.5 ps
 of setup at SS and +7.1 ps of hold at FF in the functional mode, and the mutants check's default draw passes;
 the full sign-off run has not been made yet.
 
