@@ -85,9 +85,12 @@ of the top-level testbench.
      - high
      - Every functional clock-gate enable is ORed with the synchronized core
        reset, which lasts at least two cycles.
-     - every run checks that no output is unknown after reset, which only
-       a four-state simulator can see; the four-state simulation of the block
-       is not written yet
+     - ``tests/reset_x`` (``make checks``): the RTL in four states from an
+       unknown start, with idle ports, shows no control output unknown after
+       reset; it sends no traffic, so a valid bit that stays unknown but
+       shows only under traffic is not seen by it. The sign-off gatesim
+       check runs every bench run on the netlists from three random starts
+       and from all ones, where such a bit gives wrong results
    * - R9
      - A 10 um channel at a macro's pin edge has rows of about 6 um, which
        get no tap cells.
