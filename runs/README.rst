@@ -142,6 +142,17 @@ out fill.
      - 0
      - 283,836
      - 76.7%
+   * - `signoff-l9 <signoff-l9.rst>`_
+     - 11981ed
+     - 4
+     - flow-l9 rebuilt; sign-off in parts, whole run stopped
+     - +7.6
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 283,836
+     - 76.7%
 
 Records of runs other than the flow: `latency-s40 <latency-s40.rst>`_, the
 latency run over seeds 1 to 40 and the cause of its misses, and

@@ -1,0 +1,102 @@
+Sign-off checks on the layout of flow-l9 (signoff-l9)
+=====================================================
+
+The layout of run flow-l9 (RTL of 4dc40d7, picture
+``runs/img/flow-l9.png``) was rebuilt on a new machine from commit 11981ed
+with ``make BUILD=build/l9 THREADS=4 gds`` (03:31, about 48 minutes). It
+gave the recorded figures again: setup +7.6 ps and hold +7.1 ps at SS by the
+flow's own timing, 283,836 cells, utilization 76.7%. The sign-off command
+(1.6d) then judged it from a clean worktree of 11981ed, with
+``-D build=build/l9``.
+
+Whole run, stopped
+------------------
+
+``signoff run signoff/pce.toml -D build=build/l9 -j 12 --record`` started
+at 03:32 and was stopped at 04:13. Its checks came in at about 1.7 times
+the times of the whole run signoff-l7 (gatesim at 1,745 s against 1,087 s,
+mutants at 1,852 s against 1,088 s), which put its end near eleven hours,
+past the time left in the working session; the command's main process
+(21 GB) does much of the work on one core, and it runs one OpenROAD job at
+a time. It had passed these checks when it was stopped:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 138 s
+   PASS  design       14 of 14 items passed, 141 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 342 s
+           note: unread inputs that are listed: 58
+   PASS  bench        16 of 16 items passed, 520 s
+   PASS  equiv        6 of 6 items passed, 540 s
+   PASS  placement    4 of 4 items passed, 740 s
+   PASS  coverage     3 of 3 items passed, 796 s
+   PASS  gatesim      24 of 24 items passed, 1745 s
+   PASS  mutants      2 of 2 items passed, 1852 s
+
+Being stopped, it gave no verdict and wrote nothing to ``runs/signoff.csv``,
+which still holds the figures of signoff-l7.
+
+The checks not yet run on this layout
+-------------------------------------
+
+``signoff run signoff/pce.toml -D build=build/l9 -j 12 --out
+build/so-l9-rest --only
+rtl,routing,bench,goals,parasitics,power,ir,exceptions,clocks,constrained,sdc``,
+started at 04:13:
+
+.. code-block:: text
+
+   signoff 1.6d: pce (block, asap7); logs in /var/cache/pce-build/so-l9-rest
+   PASS  bench        16 of 16 items passed, 340 s
+   PASS  rtl          7 of 7 items passed, 4836 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
+           note: not a full proof: 2764 of 101240 compare points rest on 20000 random cycles (g_lane[0].u_cost_lane.satd_q[0], g_lane[0].u_cost_lane.satd_q[10], g_lane[0].u_cost_lane.satd_q[11] and 2761 more)
+   PASS  power        4 of 4 items passed, 6087 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram_256x128, fakeram_256x64, fakeram7_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+At 08:13, four hours in, the run was still in the timing audit of the
+functional mode at SS (``timing/func/SS/audit.tcl``, 88 minutes so far, the
+step that the configuration's ``patience = 3`` was set for), with the
+routing check's tiles and the ir check still waiting behind it. The working
+session ended there, and the run was stopped with it, before exceptions,
+clocks, constrained, sdc, ir, routing, parasitics and goals had printed a
+result. The routing check had written a report of markers for one of its
+tiles and was running that tile again in parts (the command's help says
+that it leaves out the false markers that the bare checker reports at its
+tiles' edges); no routing result came from it. The power figure stands only in the unfinished
+run's report, which was not written, so it is not given here.
+
+Where each check stands on this layout
+--------------------------------------
+
+================================  ==========================================
+Checks                            Run that passed them on this layout
+================================  ==========================================
+lock, size, design, bench,        flow-l9 (``--only``) and the stopped whole
+coverage, structure, equiv,       run above
+placement, gatesim
+crossings, lvs, grid, drc         flow-l9 (``--only``; drc on two draws of
+                                  windows)
+parasitics, slack, corners        flow-l9 (``--only``)
+macros, electrical                flow-l9 (``--only``)
+mutants                           mutants-review (default draw, RTL and
+                                  bench as here) and the stopped whole run
+rtl, power                        this run (``--only``)
+exceptions, clocks, constrained,  none yet: they passed on the previous
+sdc, ir, routing, goals, record   layout in the whole run signoff-l7
+================================  ==========================================
+
+Every check of the configuration but exceptions, clocks, constrained, sdc,
+ir, routing, goals and record has passed on this layout, in runs with
+``--only`` and in the stopped whole run. That is no sign-off: only a whole
+run's SIGNOFF PASS is, and this layout has none yet (listed as
+``whole_signoff_run`` in ``signoff/pending``). The layout's routing was
+checked by the flow itself (no router violation, the 258 markers of
+OpenROAD's route checker on the ECO's design routed again, run flow-l9),
+which does not stand in for the sign-off routing check.

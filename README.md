@@ -22,12 +22,17 @@ after a first-column correction, and a node verdict was lost when two
 nodes ended back to back against a nearly full node queue. Both are fixed
 (6fcdba5 and 4dc40d7), and the layout of the fixed RTL, run
 [flow-l9](runs/flow-l9.rst), meets setup and hold at SS by the flow's own
-timing (+7.6 ps and +7.1 ps). On that layout the sign-off checks lock,
-size, design, bench, coverage, structure, equiv, placement, crossings,
-lvs, grid, gatesim, drc, parasitics, slack, corners, electrical and
-macros pass, with +12.5 ps
-of setup at SS and +7.1 ps of hold at FF in the functional mode, and the mutants check's default draw passes;
-the full sign-off run has not been made yet.
+timing (+7.6 ps and +7.1 ps). On that layout the sign-off checks
+lock, size, design, bench, coverage, structure, equiv, placement,
+crossings, lvs, grid, gatesim, drc, parasitics, slack, corners, electrical,
+macros, rtl, power and mutants pass, with +12.5 ps of setup at SS and +7.1 ps of hold at FF in
+the functional mode. The checks exceptions, clocks,
+constrained, sdc, ir, routing, goals and record have not yet given a
+result on it (they passed on the previous layout). A whole sign-off run of this layout was
+started and stopped after 41 minutes, because its pace on this machine put
+its end near eleven hours, past a working session (run
+[signoff-l9](runs/signoff-l9.rst)); the layout has no whole run yet, and
+only a whole run's SIGNOFF PASS signs it off.
 
 The previous layout, run [repair-l7](runs/repair-l7.rst) with the RTL of
 0184594, passed the full sign-off run [signoff-l7](runs/signoff-l7.rst)
@@ -49,7 +54,7 @@ those that no test catches.
 
 Each figure names the run that made it. `flow-l9` is the layout of the
 current RTL (4dc40d7) with the current flow, and the sign-off checks named
-so far in its record. `signoff-l7` is the full sign-off run on the previous
+so far in its record; `signoff-l9` holds the later checks of that layout. `signoff-l7` is the full sign-off run on the previous
 layout (RTL of 0184594, run repair-l7), for the checks not yet run on the
 current one. Sign-off figures come from
 the sign-off command, the others from the flow and the own checks.
@@ -76,7 +81,7 @@ the sign-off command, the others from the flow and the own checks.
 | Router violations | 0 | 0 | flow-l9 |
 | Markers of OpenROAD's route checker | 0 | 258 on the ECO's design, their 162 nets routed again (raw, the checker's tile edges included) | flow-l9 |
 | Routing check (sign-off) | pass | pass on the previous layout; not run on flow-l9 | signoff-l7 |
-| rtl check (sign-off) | pass | pass on the previous RTL; not run on 4dc40d7 | signoff-l7 |
+| rtl check (sign-off) | pass | pass, 7 of 7 items; 2,764 of 101,240 compare points rest on 20,000 random cycles | signoff-l9 |
 | LVS, grid, placement, gatesim (sign-off) | pass | pass | flow-l9 |
 | DRC (sign-off) | pass | pass on two draws of 125 of the 621 windows | flow-l9 |
 | Equivalence of the final netlist with the RTL | equal | equal (eqcheck, and the sign-off equiv check) | flow-l9 |
@@ -179,8 +184,10 @@ stop on any marker that the router leaves and on open or dangling wires,
 and the final stage on an illegal placement and on a supply that is not in
 one piece. A check that fails and is not listed in `signoff/pending` fails
 CI. Sign-off's layout and timing checks of the final design take over
-five hours at this size, since the command runs one OpenROAD job at a time,
-on one thread, beside a main process of 24 to 27 GB (runs/signoff-l7.rst),
+five hours at this size (6 hours 46 minutes in run signoff-l7, and a pace
+of about eleven hours in run signoff-l9, on the machine of that run), since the
+command runs one OpenROAD job at a time, on one thread, beside a main
+process of 21 to 27 GB,
 so they run with `make signoff` and `make routed-checks`, not in CI. Run
 nothing large beside them: run signoff-l5 was stopped when the machine ran
 out of memory.
