@@ -59,14 +59,17 @@ started at 04:13:
    PASS  power        4 of 4 items passed, 6087 s
            note: activity comes from a run without cell delays, so glitch power is left out
            note: the power of fakeram_256x128, fakeram_256x64, fakeram7_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed, 15445 s
+           note: static, with ideal supplies: VDD over its 45 pin shapes on M9; VSS over its 46 pin shapes on M9
 
 At 08:13, four hours in, the run was still in the timing audit of the
 functional mode at SS (``timing/func/SS/audit.tcl``, 88 minutes so far, the
 step that the configuration's ``patience = 3`` was set for), with the
-routing check's tiles and the ir check still waiting behind it. The working
-session ended there, and the run was stopped with it, before exceptions,
-clocks, constrained, sdc, ir, routing, parasitics and goals had printed a
-result. The routing check had written a report of markers for one of its
+routing check's tiles and the ir check still waiting behind it. The ir
+check passed at 08:31 (15,445 s), and the routing check was running a tile
+again at 08:35. The working session ended there, and the run was stopped
+with it, before exceptions, clocks, constrained, sdc, routing, parasitics
+and goals had printed a result. The routing check had written a report of markers for one of its
 tiles and was running that tile again in parts (the command's help says
 that it leaves out the false markers that the bare checker reports at its
 tiles' edges); no routing result came from it. The power figure stands only in the unfinished
@@ -87,13 +90,13 @@ parasitics, slack, corners        flow-l9 (``--only``)
 macros, electrical                flow-l9 (``--only``)
 mutants                           mutants-review (default draw, RTL and
                                   bench as here) and the stopped whole run
-rtl, power                        this run (``--only``)
+rtl, power, ir                    this run (``--only``)
 exceptions, clocks, constrained,  none yet: they passed on the previous
-sdc, ir, routing, goals, record   layout in the whole run signoff-l7
+sdc, routing, goals, record       layout in the whole run signoff-l7
 ================================  ==========================================
 
 Every check of the configuration but exceptions, clocks, constrained, sdc,
-ir, routing, goals and record has passed on this layout, in runs with
+routing, goals and record has passed on this layout, in runs with
 ``--only`` and in the stopped whole run. That is no sign-off: only a whole
 run's SIGNOFF PASS is, and this layout has none yet (listed as
 ``whole_signoff_run`` in ``signoff/pending``). The layout's routing was

@@ -25,9 +25,9 @@ nodes ended back to back against a nearly full node queue. Both are fixed
 timing (+7.6 ps and +7.1 ps). On that layout the sign-off checks
 lock, size, design, bench, coverage, structure, equiv, placement,
 crossings, lvs, grid, gatesim, drc, parasitics, slack, corners, electrical,
-macros, rtl, power and mutants pass, with +12.5 ps of setup at SS and +7.1 ps of hold at FF in
+macros, rtl, power, ir and mutants pass, with +12.5 ps of setup at SS and +7.1 ps of hold at FF in
 the functional mode. The checks exceptions, clocks,
-constrained, sdc, ir, routing, goals and record have not yet given a
+constrained, sdc, routing, goals and record have not yet given a
 result on it (they passed on the previous layout). A whole sign-off run of this layout was
 started and stopped after 41 minutes, because its pace on this machine put
 its end near eleven hours, past a working session (run
