@@ -75,6 +75,46 @@ that it leaves out the false markers that the bare checker reports at its
 tiles' edges); no routing result came from it. The power figure stands only in the unfinished
 run's report, which was not written, so it is not given here.
 
+Routing check
+-------------
+
+Later, from a clean worktree of 91a8052 (the RTL,
+constraints and flow of 11981ed; only records changed between them), on
+the same rebuilt layout in ``build/l9``:
+``signoff run signoff/pce.toml -D build=build/l9 -j 2 --out
+build/so-l9-route --only routing``, started at 10:33 beside the run of the
+section below:
+
+.. code-block:: text
+
+   signoff 1.6d: pce (block, asap7); logs in /var/cache/pce-build/so-l9-route
+   PASS  routing      6 of 6 items passed, 6119 s
+   figures: wire_length_um=1.1939e+06
+   SIGNOFF PARTIAL pce (not signed off): 1 passed; not run: lock, design, ...
+
+The check ran OpenROAD's checker over the die in seven strips with tiles of
+17 um and again with tiles of 21.3 um. Strip by strip the first tiling
+marked 36, 11, 9, 0, 13, 35 and 20 places and the second 22, 10, 4, 13, 13,
+16 and 11; its list of violations (``routing/violations.txt``) is empty, so
+the check found no marker in both tilings, and the trace for opens, shorts
+and wires outside the die passed. The flow's own marker check had found
+the places of the first strip (x = 14.98 um, 9.4 um, 36.0 um) on the ECO's
+design too, and the marker repair routed their nets again to the same
+wires; as in run repair-l7, these are the checker's false markers at its
+tiles' edges, which the sign-off check leaves out.
+
+The timing checks
+-----------------
+
+``signoff run signoff/pce.toml -D build=build/l9 -j 12 --out
+build/so-l9-last --only exceptions,clocks,constrained,sdc,routing,goals,record``,
+from the same worktree, started at 09:34. It runs one OpenROAD job at a
+time: the six timing analyses (14 to 20 minutes each) and the routing
+check's strips alternated until 11:38, when the audit of the shift mode
+at SS began. The audits of both modes at SS (about 100 minutes each) stand
+before the verdicts of exceptions, clocks, constrained and sdc. The run had
+not ended when this section was written.
+
 Where each check stands on this layout
 --------------------------------------
 
@@ -90,16 +130,15 @@ parasitics, slack, corners        flow-l9 (``--only``)
 macros, electrical                flow-l9 (``--only``)
 mutants                           mutants-review (default draw, RTL and
                                   bench as here) and the stopped whole run
-rtl, power, ir                    this run (``--only``)
+rtl, power, ir                    this run (``--only``, build/so-l9-rest)
+routing                           this run (``--only routing``,
+                                  build/so-l9-route)
 exceptions, clocks, constrained,  none yet: they passed on the previous
-sdc, routing, goals, record       layout in the whole run signoff-l7
+sdc, goals, record                layout in the whole run signoff-l7
 ================================  ==========================================
 
 Every check of the configuration but exceptions, clocks, constrained, sdc,
-routing, goals and record has passed on this layout, in runs with
+goals and record has passed on this layout, in runs with
 ``--only`` and in the stopped whole run. That is no sign-off: only a whole
 run's SIGNOFF PASS is, and this layout has none yet (listed as
-``whole_signoff_run`` in ``signoff/pending``). The layout's routing was
-checked by the flow itself (no router violation, the 258 markers of
-OpenROAD's route checker on the ECO's design routed again, run flow-l9),
-which does not stand in for the sign-off routing check.
+``whole_signoff_run`` in ``signoff/pending``).

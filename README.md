@@ -25,9 +25,9 @@ nodes ended back to back against a nearly full node queue. Both are fixed
 timing (+7.6 ps and +7.1 ps). On that layout the sign-off checks
 lock, size, design, bench, coverage, structure, equiv, placement,
 crossings, lvs, grid, gatesim, drc, parasitics, slack, corners, electrical,
-macros, rtl, power, ir and mutants pass, with +12.5 ps of setup at SS and +7.1 ps of hold at FF in
+macros, rtl, power, ir, mutants and routing pass, with +12.5 ps of setup at SS and +7.1 ps of hold at FF in
 the functional mode. The checks exceptions, clocks,
-constrained, sdc, routing, goals and record have not yet given a
+constrained, sdc, goals and record have not yet given a
 result on it (they passed on the previous layout). A whole sign-off run of this layout was
 started and stopped after 41 minutes, because its pace on this machine put
 its end near eleven hours, past a working session (run
@@ -80,7 +80,7 @@ the sign-off command, the others from the flow and the own checks.
 | Clock insertion, slow corner | | clk 330 ps mean, ring_clk 207 ps | flow-l9 |
 | Router violations | 0 | 0 | flow-l9 |
 | Markers of OpenROAD's route checker | 0 | 258 on the ECO's design, their 162 nets routed again (raw, the checker's tile edges included) | flow-l9 |
-| Routing check (sign-off) | pass | pass on the previous layout; not run on flow-l9 | signoff-l7 |
+| Routing check (sign-off) | pass | pass, 6 of 6 items; wire length 1,193,900 um | signoff-l9 |
 | rtl check (sign-off) | pass | pass, 7 of 7 items; 2,764 of 101,240 compare points rest on 20,000 random cycles | signoff-l9 |
 | LVS, grid, placement, gatesim (sign-off) | pass | pass | flow-l9 |
 | DRC (sign-off) | pass | pass on two draws of 125 of the 621 windows | flow-l9 |
