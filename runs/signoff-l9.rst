@@ -112,8 +112,20 @@ from the same worktree, started at 09:34. It runs one OpenROAD job at a
 time: the six timing analyses (14 to 20 minutes each) and the routing
 check's strips alternated until 11:38, when the audit of the shift mode
 at SS began. The audits of both modes at SS (about 100 minutes each) stand
-before the verdicts of exceptions, clocks, constrained and sdc. The run had
-not ended when this section was written.
+before the verdicts of exceptions, clocks, constrained and sdc; the
+functional mode's began at 13:15. All four passed:
+
+.. code-block:: text
+
+   signoff 1.6d: pce (block, asap7); logs in /var/cache/pce-build/so-l9-last
+   PASS  exceptions   3 of 3 items passed, 18712 s
+   PASS  clocks       16 of 16 items passed, 18716 s
+   PASS  constrained  19 of 19 items passed, 18717 s
+   PASS  sdc          23 of 23 items passed, 18720 s
+
+At 14:52 the run was going through the routing check's second tiling
+again, which the run of the section above had already passed, before goals
+and record.
 
 Where each check stands on this layout
 --------------------------------------
@@ -133,12 +145,14 @@ mutants                           mutants-review (default draw, RTL and
 rtl, power, ir                    this run (``--only``, build/so-l9-rest)
 routing                           this run (``--only routing``,
                                   build/so-l9-route)
-exceptions, clocks, constrained,  none yet: they passed on the previous
-sdc, goals, record                layout in the whole run signoff-l7
+exceptions, clocks, constrained,  this run (``--only``, build/so-l9-last)
+sdc
+goals, record                     none yet: they passed, or had nothing to
+                                  compare, in the whole run signoff-l7
 ================================  ==========================================
 
-Every check of the configuration but exceptions, clocks, constrained, sdc,
-goals and record has passed on this layout, in runs with
+Every check of the configuration but goals and record has passed on this
+layout, in runs with
 ``--only`` and in the stopped whole run. That is no sign-off: only a whole
 run's SIGNOFF PASS is, and this layout has none yet (listed as
 ``whole_signoff_run`` in ``signoff/pending``).

@@ -25,10 +25,11 @@ nodes ended back to back against a nearly full node queue. Both are fixed
 timing (+7.6 ps and +7.1 ps). On that layout the sign-off checks
 lock, size, design, bench, coverage, structure, equiv, placement,
 crossings, lvs, grid, gatesim, drc, parasitics, slack, corners, electrical,
-macros, rtl, power, ir, mutants and routing pass, with +12.5 ps of setup at SS and +7.1 ps of hold at FF in
-the functional mode. The checks exceptions, clocks,
-constrained, sdc, goals and record have not yet given a
-result on it (they passed on the previous layout). A whole sign-off run of this layout was
+macros, rtl, power, ir, mutants, routing, exceptions, clocks, constrained
+and sdc pass, with +12.5 ps of setup at SS and +7.1 ps of hold at FF in
+the functional mode. The checks goals and record have not yet given a
+result on it (on the previous layout goals passed and record had nothing to
+compare). A whole sign-off run of this layout was
 started and stopped after 41 minutes, because its pace on this machine put
 its end near eleven hours, past a working session (run
 [signoff-l9](runs/signoff-l9.rst)); the layout has no whole run yet, and
@@ -82,6 +83,7 @@ the sign-off command, the others from the flow and the own checks.
 | Markers of OpenROAD's route checker | 0 | 258 on the ECO's design, their 162 nets routed again (raw, the checker's tile edges included) | flow-l9 |
 | Routing check (sign-off) | pass | pass, 6 of 6 items; wire length 1,193,900 um | signoff-l9 |
 | rtl check (sign-off) | pass | pass, 7 of 7 items; 2,764 of 101,240 compare points rest on 20,000 random cycles | signoff-l9 |
+| Exceptions, clocks, constrained endpoints, SDC (sign-off) | pass | pass: 3, 16, 19 and 23 items | signoff-l9 |
 | LVS, grid, placement, gatesim (sign-off) | pass | pass | flow-l9 |
 | DRC (sign-off) | pass | pass on two draws of 125 of the 621 windows | flow-l9 |
 | Equivalence of the final netlist with the RTL | equal | equal (eqcheck, and the sign-off equiv check) | flow-l9 |
