@@ -123,9 +123,28 @@ functional mode's began at 13:15. All four passed:
    PASS  constrained  19 of 19 items passed, 18717 s
    PASS  sdc          23 of 23 items passed, 18720 s
 
-At 14:52 the run was going through the routing check's second tiling
-again, which the run of the section above had already passed, before goals
-and record.
+It ended at 15:23 (20,927 s) with ``SIGNOFF FAIL``:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 20927 s
+   ERROR goals        0 of 2 items passed, 0 s
+           error evaluation_lane_cycles: this run measured no figure bench_evaluation_cycles; ...
+           error intra_latency_fixed_cycles: this run measured no figure bench_intra_latency_cycles; ...
+   FAIL  record       5 of 6 items passed, 0 s
+           fail excepted_endpoints: 66794, recorded as 66780 (within 0.02)
+   figures: wire_length_um=1.1939e+06 timed_endpoints=1.6782e+05 exceptions=13 excepted_endpoints=66794 max_delays_ns=10.689
+
+Routing passed again. The goals check could not run, since the bench,
+whose figures it reads, was not among the checks named with ``--only``:
+that is a gap of this run, not a result, and goals stays without a
+result on this layout. The record check compares with
+``runs/signoff.csv``, which holds the figures of the whole run signoff-l7
+on the previous RTL; it fails on the count of endpoints under exceptions,
+66,794 against 66,780, and passes the other five figures. The rise of 14
+endpoints was not traced to its registers in this run; the RTL changes
+since signoff-l7 (6fcdba5, 4dc40d7) add registers. Only a whole run with
+``--record`` writes new figures.
 
 Where each check stands on this layout
 --------------------------------------
@@ -147,12 +166,14 @@ routing                           this run (``--only routing``,
                                   build/so-l9-route)
 exceptions, clocks, constrained,  this run (``--only``, build/so-l9-last)
 sdc
-goals, record                     none yet: they passed, or had nothing to
-                                  compare, in the whole run signoff-l7
+goals                             none: not run for want of the bench's
+                                  figures (build/so-l9-last)
+record                            failed: excepted_endpoints 66,794 against
+                                  66,780 of signoff-l7 (build/so-l9-last)
 ================================  ==========================================
 
-Every check of the configuration but goals and record has passed on this
-layout, in runs with
+Every check of the configuration but goals (not run) and record (failed
+against the figures of signoff-l7) has passed on this layout, in runs with
 ``--only`` and in the stopped whole run. That is no sign-off: only a whole
 run's SIGNOFF PASS is, and this layout has none yet (listed as
 ``whole_signoff_run`` in ``signoff/pending``).
