@@ -201,16 +201,25 @@ reset-x-bad: $(RESET_X_DIR)/files.f tests/reset_x/reset_x_tb.sv $(RTL_FILES) $(C
 	  { echo "reset-x-bad: failed, but not on unknown outputs"; exit 1; }
 	@echo "reset-x-bad: failed as it must"
 
-# Latency run of the bench over seeds 1 to 12, in a two-state build of its own
-LATENCY_DIR   = $(CHECKS_DIR)/latency
+# Latency run of the bench over seeds 1 to 12, in a two-state build of its own. LATENCY_LANES=N builds
+# it with a copy of the top whose lane count is N, for a comparison; the design itself has the top's own.
+LATENCY_LANES =
+LATENCY_DIR   = $(CHECKS_DIR)/latency$(if $(LATENCY_LANES),-lanes$(LATENCY_LANES))
 LATENCY_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+LATENCY_RTL   = $(if $(LATENCY_LANES),$(patsubst rtl/pce.sv,$(LATENCY_DIR)/pce.sv,$(RTL_FILES)),$(RTL_FILES))
 BENCH_FILES   = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+LANES_LINE    = ^  parameter int LANES = [0-9]*$$
+
+$(LATENCY_DIR)/pce.sv: rtl/pce.sv
+	@mkdir -p $(LATENCY_DIR)
+	@test "$$(grep -c '$(LANES_LINE)' $<)" = 1 || { echo "latency: rtl/pce.sv has no single LANES parameter line"; exit 1; }
+	sed 's/$(LANES_LINE)/  parameter int LANES = $(LATENCY_LANES)/' $< > $@
 
 $(LATENCY_DIR)/files.f: $(DESIGN_JSON)
 	@mkdir -p $(LATENCY_DIR)
-	printf '%s\n' $(RTL_FILES) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(BENCH_FILES) > $@
+	printf '%s\n' $(LATENCY_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(BENCH_FILES) > $@
 
-latency-seeds: $(LATENCY_DIR)/files.f $(RTL_FILES) $(BENCH_FILES) $(CLOCK_GATE_MODEL) $(MACRO_MODELS)
+latency-seeds: $(LATENCY_DIR)/files.f $(LATENCY_RTL) $(BENCH_FILES) $(CLOCK_GATE_MODEL) $(MACRO_MODELS)
 	$(call verilate_list,$(LATENCY_DIR)/files.f,pce_tb,$(LATENCY_DIR)/obj) > $(LATENCY_DIR)/build.log 2>&1 || { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
 	@failed=""; for seed in $(LATENCY_SEEDS); do \
 	  $(LATENCY_DIR)/obj/bench +test=latency +seed=$$seed +period_ns=0.689 > $(LATENCY_DIR)/seed$$seed.log 2>&1; \

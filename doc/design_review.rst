@@ -147,9 +147,11 @@ of the top-level testbench.
        a pair area whose 8x4 or 4x8 block was not costed ahead needs 48
        lane cycles in 46, and 10 of seeds 1 to 40 of ``make latency-seeds``
        give 49 to 61 cycles. No order of the shared lanes cures it (see the
-       plan, Latency and throughput).
+       plan, Latency and throughput). At eight lanes the same run misses 32
+       on 3 of 40 seeds (33 to 37 cycles): the demand path starts late and
+       the CfL start waits for the predictor to drain.
      - ``test=latency``, and ``make latency-seeds`` (listed in
-       ``signoff/pending``)
+       ``signoff/pending``), also with ``LATENCY_LANES=8`` (run latency-l8)
    * - S4
      - Copying each superblock's right column into one edge register as it
        is written lets superblock 1's column overwrite superblock 0's before

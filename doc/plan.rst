@@ -167,10 +167,14 @@ cycles, 32 at eight lanes.
      - 23
      - 31
 
-The fixed part is 15 cycles. It holds for the first area of a node because
-the intra modes of the area's chroma blocks are costed during the area's own
-beats (four beats for an 8x8 area, eight for a pair area) from node registers
-loaded ahead of the node.
+The fixed part is 15 cycles. The plan counts on it for the first area of a
+node too, by costing the intra modes of the area's chroma blocks during the
+area's own beats (four beats for an 8x8 area, eight for a pair area) from
+node registers loaded ahead of the node. As built, that holds only where the
+block was costed ahead: the demand path takes 3 cycles from the area's open
+job to its first intra call, and the CfL start waits 4 cycles for the
+predictor pipeline to drain after the last call, so that at eight lanes a
+pair area costed on demand gives about 36 cycles (run latency-l8, below).
 
 The scheduler keeps three sets of node registers. A set takes the next node
 in walk order as soon as it is free, that is, once its own node has ended and
@@ -210,6 +214,18 @@ meets the limit, since lane time, not node sets, is short. Meeting it needs
 intra costing outside the four shared lanes, or eight lanes, whose trial
 synthesis (run trial-l4) is far over the size limit of 160,000 cells. This
 miss is open and listed in ``signoff/pending`` as ``intra_latency_seeds``.
+
+The same run at eight lanes (``make latency-seeds LATENCY_LANES=8``, a copy
+of the top with that lane count, run latency-l8) gives 31 cycles on 37 of
+seeds 1 to 40 and misses the 32 of the requirement on seeds 10, 36 and 39
+(36, 33 and 37 cycles), each a pair area that opens a node after the idle
+lanes costed another node. Its 8 calls on demand end after its last beat,
+and after the drain its CfL starts 5 cycles later than that of an area
+costed ahead. So the miss does not come from the lane count alone. By this
+count a faster demand path (the first call in the cycle after the open job,
+and a CfL start that overlaps the drain) would meet the limit at eight lanes;
+it was not tried. At four lanes the block's 16 calls do not fit between the
+first beat and the CfL start however soon they begin.
 
 A full 16x16 node carries 20 chroma evaluations of 4x4 blocks: twelve 8x8
 areas and four pair areas of two blocks. Its lane work is 312 intra

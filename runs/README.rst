@@ -155,6 +155,7 @@ out fill.
      - 76.7%
 
 Records of runs other than the flow: `latency-s40 <latency-s40.rst>`_, the
-latency run over seeds 1 to 40 and the cause of its misses, and
-`mutants-review <mutants-review.rst>`_, draws of the mutants check with
-other seeds, which led to the RTL changes of flow-l9.
+latency run over seeds 1 to 40 and the cause of its misses,
+`latency-l8 <latency-l8.rst>`_, the same run at four and at eight lanes on
+the current RTL, and `mutants-review <mutants-review.rst>`_, draws of the
+mutants check with other seeds, which led to the RTL changes of flow-l9.

@@ -45,7 +45,11 @@ cycles on 10 of 40 seeds (run [latency-s40](runs/latency-s40.rst)): at four
 lanes a 16x8 or 8x16 area whose 8x4 or 4x8 block the lanes have not costed
 ahead needs 48 lane cycles in 46, and no order of the shared lanes cures
 it. The sign-off bench's figure of 47 cycles is measured after 24 idle
-cycles before each area, which the specification does not grant. The
+cycles before each area, which the specification does not grant. Built
+with eight lanes, the requirement's own count, the same run misses its 32
+cycles on 3 of 40 seeds (33 to 37 cycles, run
+[latency-l8](runs/latency-l8.rst)), because the demand path starts late
+and the CfL start waits for the predictor to drain. The
 block is about twice its planned size, so utilization after placement and
 the scan chain length are over plan. The mutants check's default draw
 leaves three survivors, and draws with seeds 2 and 4 miss its bar at 25 of
@@ -73,7 +77,8 @@ the sign-off command, the others from the flow and the own checks.
 | Synthesized cells (planned about 80,000) | 160,000 limit in the lock | 156,961 | flow-l9 |
 | Final cells, without fill | | 283,836 | flow-l9 |
 | Cycles per 4x4 evaluation x lanes | <= 96 | 23 x 4 = 92 | flow-l9 |
-| Intra latency minus 128 / lanes | <= 16 | 47 - 32 = 15 on the bench's seed and the coverage build; up to 61 - 32 on 10 of 40 seeds (open) | flow-l9, latency-s40 |
+| Intra latency minus 128 / lanes | <= 16 | 47 - 32 = 15 on the bench's seed and the coverage build; up to 61 - 32 on 10 of 40 seeds (open) | signoff-l9, latency-l8 |
+| Intra latency at eight lanes (a copy of the top) | <= 32 | 31 on 37 of 40 seeds; 33, 36 and 37 on the others (open) | latency-l8 |
 | Utilization at floorplan | 60% | 59.3% | flow-l6 |
 | Utilization after placement | 55 to 68% | 74.5% (open); 76.7% final | flow-l9 |
 | Outline | 1.2:1 | 261.79 x 218.16 um core, 266.11 x 222.48 um die | flow-l6 |
@@ -148,7 +153,7 @@ on a planted fault (`make checks-bad`); CI runs both.
 | Scan shift through all 17 chains | `tests/scan`, the final netlist in the simulator | SI of two flops swapped |
 | No control output unknown after reset | `tests/reset_x`, the RTL in four states | checking from the first edge |
 | Utilization, keep-outs, pin sides, macros, chains, layers | `scripts/check_floorplan.py` | `tests/cases/floorplan_bad.json` |
-| Intra latency over random draws | `make latency-seeds`, the latency run for seeds 1 to 12 | none: it fails on the design itself (seeds 10 and 11) |
+| Intra latency over random draws | `make latency-seeds`, the latency run for seeds 1 to 12 (`LATENCY_LANES=8` for a copy of the top with eight lanes) | none: it fails on the design itself (seeds 10 and 11) |
 
 The sign-off command's clock figures count one level's registers, so the
 clock report gives skew and insertion for free flops, gated flops, clock
@@ -207,7 +212,7 @@ out of memory.
 | `make signoff` | from a clean checkout to GDS, then the own checks and the full sign-off run |
 | `make early` | the early sign-off run on the placed DEF |
 | `make equiv-final` | equivalence of the final netlist with the RTL |
-| `make latency-seeds` | the bench's latency run over seeds 1 to 12 |
+| `make latency-seeds` | the bench's latency run over seeds 1 to 12 (`LATENCY_SEEDS=` for others, `LATENCY_LANES=` for another lane count) |
 
 `signoff run signoff/pce.toml -D build=FOLDER` judges a build in another
 folder. The flow pins its thread count (`THREADS`, 8 by default), since a
