@@ -146,6 +146,27 @@ endpoints was not traced to its registers in this run; the RTL changes
 since signoff-l7 (6fcdba5, 4dc40d7) add registers. Only a whole run with
 ``--record`` writes new figures.
 
+The bench and the goals
+-----------------------
+
+``signoff run signoff/pce.toml -D build=build/l9 -j 4 --out
+build/so-l9-goals --only bench,goals -v``, from a clean worktree of c823da6
+(the RTL and bench of 4dc40d7 and bc2bea2), started at 16:26 and passed in
+338 s:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 338 s
+   PASS  goals        2 of 2 items passed, 0 s
+           pass evaluation_lane_cycles: 92 (at most 96)
+           pass intra_latency_fixed_cycles: 15 (at most 16)
+   figures: bench_lanes=4 bench_evaluation_cycles=23 bench_intra_latency_cycles=47 ...
+
+The goals check thus passes on this RTL, with the figures that signoff-l7
+recorded. The latency figure of 47 cycles rests on the bench's 24 idle
+cycles before each measured area (run latency-l8 and ``intra_latency_seeds``
+in ``signoff/pending``).
+
 Where each check stands on this layout
 --------------------------------------
 
@@ -166,14 +187,14 @@ routing                           this run (``--only routing``,
                                   build/so-l9-route)
 exceptions, clocks, constrained,  this run (``--only``, build/so-l9-last)
 sdc
-goals                             none: not run for want of the bench's
-                                  figures (build/so-l9-last)
+goals                             this run (``--only bench,goals``,
+                                  build/so-l9-goals)
 record                            failed: excepted_endpoints 66,794 against
                                   66,780 of signoff-l7 (build/so-l9-last)
 ================================  ==========================================
 
-Every check of the configuration but goals (not run) and record (failed
-against the figures of signoff-l7) has passed on this layout, in runs with
+Every check of the configuration but record (failed against the figures
+of signoff-l7) has passed on this layout, in runs with
 ``--only`` and in the stopped whole run. That is no sign-off: only a whole
 run's SIGNOFF PASS is, and this layout has none yet (listed as
 ``whole_signoff_run`` in ``signoff/pending``).

@@ -25,11 +25,9 @@ nodes ended back to back against a nearly full node queue. Both are fixed
 timing (+7.6 ps and +7.1 ps). On that layout the sign-off checks
 lock, size, design, bench, coverage, structure, equiv, placement,
 crossings, lvs, grid, gatesim, drc, parasitics, slack, corners, electrical,
-macros, rtl, power, ir, mutants, routing, exceptions, clocks, constrained
-and sdc pass, with +12.5 ps of setup at SS and +7.1 ps of hold at FF in
-the functional mode. The goals check has not run on it (a run with
-``--only`` left out the bench whose figures it reads), and the record check
-fails there on 66,794 endpoints under exceptions against the 66,780 that
+macros, rtl, power, ir, mutants, routing, exceptions, clocks, constrained,
+sdc and goals pass, with +12.5 ps of setup at SS and +7.1 ps of hold at FF
+in the functional mode. The record check fails there on 66,794 endpoints under exceptions against the 66,780 that
 run signoff-l7 recorded on the previous RTL. A whole sign-off run of this layout was
 started and stopped after 41 minutes, because its pace on this machine put
 its end near eleven hours, past a working session (run
