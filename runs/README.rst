@@ -153,6 +153,28 @@ out fill.
      - 0
      - 283,836
      - 76.7%
+   * - `place-x10a <place-x10.rst>`_
+     - 48ef2f8 (one setting changed)
+     - 4
+     - placement
+     - -16.5
+     - -0.34
+     - +18.7
+     - not routed
+     - not routed
+     - 273,917
+     - 74.3%
+   * - `place-x10b <place-x10.rst>`_
+     - 48ef2f8 (one setting changed)
+     - 4
+     - placement
+     - -85.1
+     - -5.79
+     - +15.5
+     - not routed
+     - not routed
+     - 258,895
+     - 73.0%
 
 Records of runs other than the flow: `latency-s40 <latency-s40.rst>`_, the
 latency run over seeds 1 to 40 and the cause of its misses,
