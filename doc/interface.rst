@@ -728,6 +728,10 @@ nodes in order. This holds for the first area of a node as well, because the
 engine reads each 16x16 node's source before the node's first beat and costs
 each chroma block's intra modes once, while the lanes are otherwise idle or at
 the latest from the first beat of the first area that covers the block.
+The present design misses this bound for a HORZ_4 or VERT_4 pair area whose
+chroma block was not costed before the area's first beat, at four lanes and
+at eight (the plan, Latency and throughput); the miss is an open item, not a
+relaxed bound.
 
 With the lanes saturated, one 4x4 chroma evaluation (64 CfL candidates, and
 the intra candidates shared between the areas that cover its block) takes at
