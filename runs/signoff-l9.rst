@@ -167,6 +167,25 @@ recorded. The latency figure of 47 cycles rests on the bench's 24 idle
 cycles before each measured area (run latency-l8 and ``intra_latency_seeds``
 in ``signoff/pending``).
 
+Three more draws of DRC windows
+-------------------------------
+
+``signoff run signoff/pce.toml -D build=build/l9 -j 4 --only drc --seed N
+--out build/so-l9-drcN`` for seeds 3, 4 and 5, one after the other from
+16:53, beside the other runs of this record. Each draw passed:
+
+.. code-block:: text
+
+   seed 3  PASS  drc  3 of 3 items passed, 3156 s   0 violations, 89,876 stock markers in 13 rules
+   seed 4  PASS  drc  3 of 3 items passed, 3314 s   0 violations, 89,834 stock markers in 14 rules
+   seed 5  PASS  drc  3 of 3 items passed, 3504 s   0 violations, 90,309 stock markers in 13 rules
+           note: the deck ran on 125 of the die's 621 windows; --seed draws others
+
+With the default draw and seed 2 (run flow-l9), five draws of 125 windows
+have passed on this layout. The command's report does not give the windows'
+places, so how far the draws overlap, and how many of the 621 windows
+remain unchecked, is not known.
+
 Where each check stands on this layout
 --------------------------------------
 
@@ -176,8 +195,8 @@ Checks                            Run that passed them on this layout
 lock, size, design, bench,        flow-l9 (``--only``) and the stopped whole
 coverage, structure, equiv,       run above
 placement, gatesim
-crossings, lvs, grid, drc         flow-l9 (``--only``; drc on two draws of
-                                  windows)
+crossings, lvs, grid, drc         flow-l9 (``--only``); drc on five draws
+                                  of windows, two there and three here
 parasitics, slack, corners        flow-l9 (``--only``)
 macros, electrical                flow-l9 (``--only``)
 mutants                           mutants-review (default draw, RTL and

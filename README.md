@@ -89,7 +89,7 @@ the sign-off command, the others from the flow and the own checks.
 | rtl check (sign-off) | pass | pass, 7 of 7 items; 2,764 of 101,240 compare points rest on 20,000 random cycles | signoff-l9 |
 | Exceptions, clocks, constrained endpoints, SDC (sign-off) | pass | pass: 3, 16, 19 and 23 items | signoff-l9 |
 | LVS, grid, placement, gatesim (sign-off) | pass | pass | flow-l9 |
-| DRC (sign-off) | pass | pass on two draws of 125 of the 621 windows | flow-l9 |
+| DRC (sign-off) | pass | pass on five draws of 125 of the 621 windows (overlap not known) | flow-l9, signoff-l9 |
 | Equivalence of the final netlist with the RTL | equal | equal (eqcheck, and the sign-off equiv check) | flow-l9 |
 | Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 2,042 or 2,043, 1 of 356 (open); all shift correctly | flow-l9 |
 | Clock trunk on M6 and M7, reserved M7 tracks free | no violation | 0 violations | flow-l9 |
