@@ -146,6 +146,19 @@ endpoints was not traced to its registers in this run; the RTL changes
 since signoff-l7 (6fcdba5, 4dc40d7) add registers. Only a whole run with
 ``--record`` writes new figures.
 
+The rise was traced afterwards in the audit files of this run
+(``timing/*/SS/audit.tsv``). The 66,794 endpoints are those of six
+exception lines, each counted once: in the shift mode the ``ring_clk`` to
+``clk`` max delay and hold false path (lines 92 and 93 of
+``constraints/pce_shift.sdc``) cover 32,821 endpoints each and the ``clk``
+to ``ring_clk`` pair 426; in the functional mode the reset inputs' pair
+covers 6 and the two crossing pairs 78 and 66. The scan-enable pins of the
+seven new flip-flops ``u_lane_reduction.tag_stale[1..7]`` stand among the
+32,821 endpoints of the shift mode's ``ring_clk`` to ``clk`` lines, and those
+flip-flops are the 7 that 6fcdba5 added (33,036 flip-flops in flow-l6 against
+33,043 in flow-l9). Seven endpoints under each of two lines account for the 14.
+No exception line changed.
+
 The bench and the goals
 -----------------------
 
