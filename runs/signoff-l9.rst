@@ -180,6 +180,20 @@ recorded. The latency figure of 47 cycles rests on the bench's 24 idle
 cycles before each measured area (run latency-l8 and ``intra_latency_seeds``
 in ``signoff/pending``).
 
+Renewing the recorded figures
+-----------------------------
+
+After that trace, ``signoff run signoff/pce.toml -D build=build/l9 -j 4
+--out build/so-l9-record --only exceptions,clocks,constrained,sdc --record``
+was started at 16:30 from the same worktree, to renew the figures of those
+checks in ``runs/signoff.csv`` as the command's help asks after a change
+that moves them. Its six timing analyses ended at 18:13, the functional
+mode's audit ran from 18:13 to 20:19 (longer than the 91 minutes of the run
+above, beside the DRC draws below), and the shift mode's audit was still
+running at 21:58, when this record was written. No verdict and no renewed
+figure came from it by then, so ``runs/signoff.csv`` still holds the
+figures of signoff-l7 and the record check still fails on this layout.
+
 Three more draws of DRC windows
 -------------------------------
 
