@@ -189,10 +189,23 @@ was started at 16:30 from the same worktree, to renew the figures of those
 checks in ``runs/signoff.csv`` as the command's help asks after a change
 that moves them. Its six timing analyses ended at 18:13, the functional
 mode's audit ran from 18:13 to 20:19 (longer than the 91 minutes of the run
-above, beside the DRC draws below), and the shift mode's audit was still
-running at 21:58, when this record was written. No verdict and no renewed
-figure came from it by then, so ``runs/signoff.csv`` still holds the
-figures of signoff-l7 and the record check still fails on this layout.
+above, beside the DRC draws below), and the shift mode's audit from 20:19
+to 22:45. It ended at 22:45 (22,527 s):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 22522 s
+   PASS  constrained  19 of 19 items passed, 22525 s
+   PASS  clocks       16 of 16 items passed, 22525 s
+   PASS  sdc          23 of 23 items passed, 22527 s
+   N/A   record       4 figures were written to runs/signoff.csv, not compared
+   figures: ... exceptions=13 excepted_endpoints=66794 max_delays_ns=10.689 timed_endpoints=1.6782e+05
+
+``runs/signoff.csv`` now holds this layout's ``excepted_endpoints``
+(66,794, from 66,780) and ``timed_endpoints`` (167,819, from 167,786); its
+other figures are still those of signoff-l7, which the record check of run
+so-l9-last found within 2% on this layout. The record check itself has not
+run against the renewed file; a whole run compares it.
 
 Three more draws of DRC windows
 -------------------------------
@@ -235,8 +248,10 @@ exceptions, clocks, constrained,  this run (``--only``, build/so-l9-last)
 sdc
 goals                             this run (``--only bench,goals``,
                                   build/so-l9-goals)
-record                            failed: excepted_endpoints 66,794 against
-                                  66,780 of signoff-l7 (build/so-l9-last)
+record                            failed against signoff-l7's figures
+                                  (build/so-l9-last); the two timing
+                                  figures renewed (build/so-l9-record), not
+                                  compared again
 ================================  ==========================================
 
 Every check of the configuration but record (failed against the figures

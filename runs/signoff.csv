@@ -6,7 +6,7 @@ pce,cell_area_um2,34589
 pce,core_area_um2,57112.5
 pce,die_area_um2,59204.6
 pce,evaluation_lane_cycles,92
-pce,excepted_endpoints,66780
+pce,excepted_endpoints,66794
 pce,exceptions,13
 pce,hold_slack_ns,0.007457
 pce,intra_latency_fixed_cycles,15
@@ -15,5 +15,5 @@ pce,period_ns,0.689
 pce,power_mw,205.077
 pce,setup_slack_ns,0.012087
 pce,synth_cells,154651
-pce,timed_endpoints,167786
+pce,timed_endpoints,167819
 pce,wire_length_um,1.2152e+06

@@ -29,7 +29,10 @@ macros, rtl, power, ir, mutants, routing, exceptions, clocks, constrained,
 sdc and goals pass, with +12.5 ps of setup at SS and +7.1 ps of hold at FF
 in the functional mode. The record check fails there on 66,794 endpoints under exceptions against the 66,780 that
 run signoff-l7 recorded on the previous RTL: the 7 flip-flops that 6fcdba5
-added fall under the shift mode's two crossing exceptions. A whole sign-off run of this layout was
+added fall under the shift mode's two crossing exceptions. Those figures
+are now renewed in `runs/signoff.csv` by a run with `--record` (exceptions,
+clocks, constrained and sdc passed again); no record check has compared
+with the renewed file yet. A whole sign-off run of this layout was
 started and stopped after 41 minutes, because its pace on this machine put
 its end near eleven hours, past a working session (run
 [signoff-l9](runs/signoff-l9.rst)); the layout has no whole run yet, and
