@@ -13,6 +13,12 @@ top balances its own launch and capture flip-flops against that arrival, not
 against the pin. ``ring_clk`` runs at 125 MHz and is asynchronous to
 ``clk``. In scan shift both clocks run at 100 MHz.
 
+While a ring command is in flight, ``clk`` must keep running at 605 MHz or
+faster, or the command can come back refused and still be applied (interface
+specification, Configuration ring). ``ring_clk`` may stop while no command is
+in flight, because the luma, source, prediction and verdict traffic does not
+need it.
+
 Resets
 ------
 
@@ -34,6 +40,8 @@ The node passes every byte through with a latency of 16 ``ring_clk``
 cycles. Packets addressed with a hop count of 0 are executed here. Refused
 commands come back with the refused flag set and must be retried, for
 example after reading ``STATUS`` to see that the bank is no longer in use.
+A refused command was not applied, provided that ``clk`` kept to its minimum
+frequency (see Clocks).
 
 Port timing
 -----------

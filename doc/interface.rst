@@ -12,7 +12,9 @@ implements the same rules.
 All functional ports except the configuration ring are sampled and driven on
 the rising edge of ``clk``. Every input is registered at the boundary and
 every output comes straight from a flip-flop. A transfer takes place in a
-cycle in which both ``valid`` and ``ready`` are high.
+cycle in which both ``valid`` and ``ready`` are high. Once ``verdict_valid``
+or ``pred_req_valid`` is high, it stays high with its data unchanged until
+the transfer or a core reset.
 
 Ports
 -----
@@ -506,11 +508,12 @@ Each area produces one area verdict, and each node one node verdict.
 The area tag is the area's number, modulo 128, counting every area whose
 first beat was accepted since the core reset ended. Node verdicts leave in
 walk order, which is the order of the end beats. Area verdicts leave in the
-order in which their evaluations finish. This is walk order for intra areas,
-but an inter area's verdict can come later than those of areas after it. A
-node's verdict always comes after the verdicts of all its areas and of its
-children's areas. A losing alternative's area verdicts stand as sent and are
-voided by the node verdict. Kind values 2 and 3 are never sent.
+order in which their evaluations finish. This is walk order among intra
+areas and among inter areas, but an inter area's verdict can come before or
+after those of the intra areas around it. A node's verdict always comes after
+the verdicts of all its areas and of its children's areas. A losing
+alternative's area verdicts stand as sent and are voided by the node verdict.
+Kind values 2 and 3 are never sent.
 
 Configuration ring
 ------------------
@@ -541,7 +544,8 @@ is 11 bytes:
      - Hop count
    * - 1
      - 3:0
-     - Command: 1 write register, 2 write table row, 3 read register
+     - Command: 1 write register, 2 write table row, 3 read register, any
+       other code refused
    * - 1
      - 4
      - Table bank, for command 2
@@ -554,9 +558,24 @@ is 11 bytes:
 
 A packet with served and refused clear and hop count 0 is addressed to this
 node, which executes it and sends it on with served set, or with refused set
-if it was not executed. A read sends the register's value in the data bytes.
-A packet with a nonzero hop count, served or refused leaves with its hop
-count decremented if nonzero and is otherwise unchanged.
+if it was not executed. A served read carries the register's value in the
+data bytes, and every other command, refused ones included, passes with its
+data bytes unchanged. A packet with a nonzero hop count, served or refused
+leaves with its hop count decremented if nonzero and is otherwise unchanged.
+
+A command is in flight from its last byte entering the node until its
+request to the core and the core's acknowledge are both low again. The
+acknowledge must reach the node's synchronizer within one ``ring_clk`` period
+(8 ns) of the request rising, or the node marks the command refused, and the
+core still applies it later, once ``clk`` runs. Served and refused therefore
+keep their meaning only if ``clk`` runs at 605 MHz or faster (a period of
+1.65 ns at most) while a command is in flight. The request and the
+acknowledge each cross a path bounded to 0.689 ns, and the core takes up to
+four ``clk`` periods to synchronize, capture and acknowledge the command, so
+the period must be at most (8 - 2 * 0.689) / 4 = 1.65 ns.
+
+Register bits outside the listed fields are ignored on a write and read as
+0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -583,16 +602,17 @@ count decremented if nonzero and is otherwise unchanged.
      - 0 bank 0 loaded, 1 bank 1 loaded
    * - 0x04
      - ``STATUS``
-     - read
+     - read (a write is refused)
      - 0 active bank, 1 bank 0 in use, 2 bank 1 in use, 3 accepting,
        11:8 number of cost lanes (``LANES``)
 
-A rate bank is in use when it is the active bank while the engine is
-enabled, or when an area tagged with it has not yet produced its verdict.
-Table writes, lambda writes and ``TABLE_VALID`` writes to a bank in use are
-refused. A command is also refused when the core is in reset or the previous
-command has not finished. With both clocks at the frequencies in the port
-table, a command always finishes before the last byte of the next packet
+A rate bank is in use when it is the active bank while the engine is enabled,
+or when an area tagged with it has not yet produced its result. An area stops
+using its bank when its result enters the verdict queue, where its word may
+still wait. Table writes, lambda writes and ``TABLE_VALID`` writes to a bank
+in use are refused. A command is also refused when the core is in reset or the
+previous command has not finished. With both clocks at the frequencies in the
+port table, a command always finishes before the last byte of the next packet
 reaches the node, so you can send packets back to back and none is refused
 because of the one before it. Commands for other registers are refused.
 
@@ -602,9 +622,11 @@ Clearing ``enable`` stops both streams at their next superblock boundary:
 the intake takes no further ``sb_start`` beat, and the source port takes no
 first beat of a further superblock. Nothing is dropped.
 
-At a beat with ``frame_start`` the active bank swaps if the swap is armed and
-the other bank's table is valid, and the arming clears. Each area takes the
-active bank at its first beat and keeps it to its verdict.
+At a beat with ``frame_start``, if the swap is armed and the other bank's
+table is valid, the active bank swaps and the arming clears. If the other
+bank's table is not valid, the active bank stays and the arming remains for
+the next ``frame_start``. Each area takes the active bank at its first beat
+and keeps it.
 
 .. list-table:: Rate table layout (each bank 256 rows of eight 8-bit entries, entry e at bits ``[8*e +: 8]``)
    :header-rows: 1
@@ -662,8 +684,10 @@ Evaluation jobs
 
 Verdict queue
    Area and node verdicts are queued separately, 16 deep each, and an area
-   verdict goes first when both are waiting. The evaluations stop issuing
-   while the area queue could overflow.
+   verdict goes first when both are waiting. The port register and one
+   entry behind it hold words already chosen, so up to two words chosen
+   before a stall leave first. The evaluations stop issuing while the area
+   queue could overflow.
 
 Predictions
    The engine holds at most eight outstanding requests; a ninth inter area
@@ -723,11 +747,12 @@ Performance
 With ``LANES`` cost lanes, an intra area's verdict leaves within
 ``16 + 128 / LANES`` cycles (32 at eight lanes) of the handshake of its last
 luma beat, when no other evaluation is queued or in progress, ``verdict_ready``
-is high, the superblock's source is complete and the walk visits its 16x16
-nodes in order. This holds for the first area of a node as well, because the
-engine reads each 16x16 node's source before the node's first beat and costs
-each chroma block's intra modes once, while the lanes are otherwise idle or at
-the latest from the first beat of the first area that covers the block.
+is high, the superblock's source was complete at least 16 cycles before the
+area's first beat and the walk visits its 16x16 nodes in order. This holds for
+the first area of a node as well, because the engine reads each 16x16 node's
+source before the node's first beat and costs each chroma block's intra modes
+once, while the lanes are otherwise idle or at the latest from the first beat
+of the first area that covers the block.
 The present design misses this bound for a HORZ_4 or VERT_4 pair area whose
 chroma block was not costed before the area's first beat, at four lanes and
 at eight (the plan, Latency and throughput); the miss is an open item, not a
