@@ -13,7 +13,7 @@ top balances its own launch and capture flip-flops against that arrival, not
 against the pin. ``ring_clk`` runs at 125 MHz and is asynchronous to
 ``clk``. In scan shift both clocks run at 100 MHz.
 
-While a ring command is in flight, ``clk`` must keep running at 605 MHz or
+While a ring command is in flight, ``clk`` must keep running at 760 MHz or
 faster, or the command can come back refused and still be applied (interface
 specification, Configuration ring). ``ring_clk`` may stop while no command is
 in flight, because the luma, source, prediction and verdict traffic does not

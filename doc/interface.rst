@@ -568,11 +568,12 @@ request to the core and the core's acknowledge are both low again. The
 acknowledge must reach the node's synchronizer within one ``ring_clk`` period
 (8 ns) of the request rising, or the node marks the command refused, and the
 core still applies it later, once ``clk`` runs. Served and refused therefore
-keep their meaning only if ``clk`` runs at 605 MHz or faster (a period of
-1.65 ns at most) while a command is in flight. The request and the
-acknowledge each cross a path bounded to 0.689 ns, and the core takes up to
-four ``clk`` periods to synchronize, capture and acknowledge the command, so
-the period must be at most (8 - 2 * 0.689) / 4 = 1.65 ns.
+keep their meaning only if ``clk`` runs at 760 MHz or faster (a period of
+1.32 ns at most) while a command is in flight. The request and the
+acknowledge each cross a path bounded to 0.689 ns, and the core takes four
+to five ``clk`` periods to synchronize, capture and acknowledge the command,
+depending on where the request falls against the ``clk`` edges. With five
+periods, the period must be at most (8 - 2 * 0.689) / 5 = 1.32 ns.
 
 Register bits outside the listed fields are ignored on a write and read as
 0.
@@ -690,8 +691,9 @@ Verdict queue
    queue could overflow.
 
 Predictions
-   The engine holds at most eight outstanding requests; a ninth inter area
-   waits at its last beat.
+   The engine holds at most eight inter areas, each from its last luma beat
+   until the last return beat of its prediction. While it holds eight,
+   ``luma_ready`` is low for every beat.
 
 Resets
 ------
