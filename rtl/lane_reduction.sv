@@ -10,6 +10,8 @@ module lane_reduction #(
   input  logic [1:0]          cfg_table_valid,
   input  logic [15:0]         cfg_lambda0,
   input  logic [15:0]         cfg_lambda1,
+  input  logic                tbl_wr_valid,
+  input  logic                tbl_wr_bank,
 
   input  logic [LANES-1:0]    lane_out_valid,
   input  logic [17*LANES-1:0] lane_out_satd,
@@ -1021,11 +1023,16 @@ module lane_reduction #(
   end
 
   // Drop the cache when its bank may leave use, because only then can the ring rewrite it. A bank that an
-  // area waits for or is reduced with stays in use until that area's verdict, so its cache is kept, and a
-  // later area of it opens only after another change of the configuration.
+  // area waits for or is reduced with stays in use until that area's verdict, so its cache is kept. The
+  // bank can then leave use and be rewritten with no further change of the configuration, so every served
+  // write of its lambda or rows drops the cache and spoils a refill of it as well.
   logic config_enable_q;
   logic config_bank_q;
   logic config_change;
+  logic [15:0] lambda_seen [2];
+  logic [1:0]  bank_rewritten;
+  logic cache_rewritten;
+  logic refill_rewritten;
   logic refill_spoiled;
   logic refill_done;
   logic cache_held;
@@ -1044,9 +1051,28 @@ module lane_reduction #(
     cache_held = bank_held(cache_bank, refill_request, refill_bank, area_push, area_bank, context_busy,
                            context_bank[0], context_bank[1]);
     refill_held = refill_request && refill_bank == refill_bank_q;
-    cache_drop = config_change && !cache_held;
-    refill_spoil = config_change && !refill_held;
+    cache_drop = (config_change && !cache_held) || cache_rewritten;
+    refill_spoil = (config_change && !refill_held) || refill_rewritten;
   end
+
+  // Register rewrites of each bank to keep the compare off the cache paths. The cycle of delay is safe,
+  // because a write is served only to a bank without an open area, and no area reaches its CfL start a
+  // cycle after its first beat.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lambda_seen[0] <= 16'd0;
+      lambda_seen[1] <= 16'd0;
+      bank_rewritten <= 2'b00;
+    end else begin
+      lambda_seen[0] <= cfg_lambda0;
+      lambda_seen[1] <= cfg_lambda1;
+      bank_rewritten[0] <= lambda_seen[0] != cfg_lambda0 || (tbl_wr_valid && !tbl_wr_bank);
+      bank_rewritten[1] <= lambda_seen[1] != cfg_lambda1 || (tbl_wr_valid && tbl_wr_bank);
+    end
+  end
+
+  assign cache_rewritten = bank_rewritten[cache_bank];
+  assign refill_rewritten = bank_rewritten[refill_bank_q];
 
   always_ff @(posedge clk) begin
     if (rst) begin

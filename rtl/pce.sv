@@ -621,6 +621,8 @@ module pce #(
     .cfg_table_valid (cfg_table_valid),
     .cfg_lambda0     (cfg_lambda0),
     .cfg_lambda1     (cfg_lambda1),
+    .tbl_wr_valid    (tbl_wr_valid),
+    .tbl_wr_bank     (tbl_wr_bank),
     .lane_out_valid  (lane_out_valid),
     .lane_out_satd   (lane_out_satd),
     .issue_kind      (issue_kind),

@@ -17,7 +17,8 @@
 //                 busy bank refused, then served (R7)
 //   config        ring writes and reads of every register, hop counts, refusals, back-to-back
 //                 packets that must all be served, then tie-heavy tables and saturating costs, then
-//                 tables that make each intra mode win over noisy chroma, and zero-sign CfL
+//                 tables that make each intra mode win over noisy chroma, and zero-sign CfL, then
+//                 lambda and CfL rows of bank 0 rewritten between two areas of a walk
 //   long_pred     400-cycle predictions while later nodes continue, more than eight inter
 //                 areas queued (case 2)
 //   source_ahead  source two superblocks ahead of the luma with the predictor stalled,
@@ -1797,6 +1798,104 @@ module pce_tb;
     require(active == 0, "active bank swapped back");
   endtask
 
+  // CfL rates of bank 0 rewritten between two areas of a walk. The disable is served while areas of
+  // bank 0 wait, so it cannot drop the rates, and the write to the idle bank must drop them itself.
+  localparam int REWRITE_LAMBDA = 55000;
+
+  task automatic rewrite_idle_bank(area_c after, int round, output longint rewrite_cycle);
+    beat_c next;
+    int waiting;
+    ring_pkt_c p;
+    logic [63:0] value;
+    string what;
+    while (!after.started) @(posedge clk);
+
+    // disable with areas of bank 0 still waiting
+    fork
+      ring_write(REG_CONTROL, 64'h0);
+      begin
+        wait (!enable);
+        waiting = pending[0];
+        next = null;
+        foreach (luma_q[k])
+          if (next == null && luma_q[k].area_first) next = luma_q[k];
+        if (next != null) next.gate = 1;
+      end
+    join
+    require(waiting > 0, $sformatf("areas of bank 0 waiting at disable %0d", round));
+    require(next != null, $sformatf("an area left in the walk after disable %0d", round));
+    if (next == null) return;
+
+    // hold the next area until bank 0 leaves use
+    while (!(luma_q.size() > 0 && luma_q[0] == next)) @(posedge clk);
+    luma_run = 0;
+    while (started_areas != verdict_areas || in_use_view[0]) @(posedge clk);
+    wait_cycles(100);
+    ring_read(REG_STATUS, value);
+    require(value[1] == 1'b0, $sformatf("bank 0 out of use before rewrite %0d", round));
+
+    // rewrite lambda, then the sign row and an alpha row
+    if (round == 0) begin
+      what = "lambda";
+      ring_write(REG_LAMBDA0, 64'd21000);
+    end else begin
+      what = "rows 48 and 34";
+      ring_command(CMD_TABLE, 0, 48, {32'(random32()), 32'(random32())} & {8{8'h3F}}, EXPECT_SERVED, p);
+      ring_command(CMD_TABLE, 0, 34, {32'(random32()), 32'(random32())} & {8{8'h7F}}, EXPECT_SERVED, p);
+    end
+    rewrite_cycle = cycle;
+    $display("[%0t] bank 0 rewritten before area %0d: %s", $realtime, next.area.serial,
+             what);
+
+    // let the walk go on, and enable
+    luma_run = 1;
+    ring_write(REG_CONTROL, 64'h1);
+  endtask
+
+  task automatic run_rewrite_idle_bank();
+    bank_t rows;
+    sb_c sb;
+    sb_c later;
+    area_c order[$];
+    longint rewrite_cycle[2];
+    int cfl_after[2];
+
+    // bank 0 with a high lambda and free CfL uv rates, taken at the next frame
+    stimulus::random_bank(rows, 1);
+    for (int y = 0; y < 13; y++) rows[2 * y + 1][8 * 5 +: 8] = 8'd0;
+    load_bank(0, rows, REWRITE_LAMBDA);
+    ring_write(REG_CONTROL, 64'h3);
+    walk = default_walk();
+    walk.p_inter = 0;
+    walk.p_children = 100;
+    walk.p_pair = 0;
+    sb = new_superblock(1, 1);
+    later = new_superblock(0, 0);
+    $display("rewrite: %0d areas in the first superblock, %0d in the second", sb.areas.size(), later.areas.size());
+    foreach (sb.beats[k]) if (sb.beats[k].area_first) order.push_back(sb.beats[k].area);
+    queue_superblock(sb);
+    queue_superblock(later);
+
+    // one rewrite of lambda, then one of the rows, each between two areas
+    rewrite_idle_bank(order[order.size() / 4], 0, rewrite_cycle[0]);
+    rewrite_idle_bank(order[order.size() / 2 + 2], 1, rewrite_cycle[1]);
+    drain();
+    require(active == 0, "swap to the rewritten bank");
+
+    // CfL must have won after each rewrite
+    cfl_after = '{0, 0};
+    foreach (sb.areas[k]) begin
+      area_c a = sb.areas[k];
+      if (a.inter || a.chroma.mode != CFL_PRED) continue;
+      if (a.first_cycle > rewrite_cycle[1]) cfl_after[1]++;
+      else if (a.first_cycle > rewrite_cycle[0]) cfl_after[0]++;
+    end
+    foreach (later.areas[k]) if (!later.areas[k].inter && later.areas[k].chroma.mode == CFL_PRED) cfl_after[1]++;
+    $display("rewrite: CfL chosen by %0d areas after the lambda write, %0d after the row writes", cfl_after[0],
+             cfl_after[1]);
+    require(cfl_after[0] > 0 && cfl_after[1] > 0, "CfL verdicts after both rewrites");
+  endtask
+
   task automatic run_config();
     logic [63:0] value;
     ring_pkt_c p;
@@ -1895,6 +1994,7 @@ module pce_tb;
     require(active == 1, "swap to the tie-heavy bank");
     ring_read(REG_STATUS, value);
     run_steered();
+    run_rewrite_idle_bank();
   endtask
 
   // Give an intra area another luma mode, on the beat that carries it
