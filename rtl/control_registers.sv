@@ -22,7 +22,11 @@ module control_registers #(
   output logic [1:0]  cfg_table_valid,
   output logic [15:0] cfg_lambda0,
   output logic [15:0] cfg_lambda1,
+  output logic [15:0] lambda0_next,
+  output logic [15:0] lambda1_next,
 
+  input  logic        intake_claim,
+  input  logic        intake_claim_bank,
   input  logic        intake_swap_take,
   input  logic        intake_area_open,
   input  logic        intake_area_bank,
@@ -54,6 +58,8 @@ module control_registers #(
   logic [7:0]  area_count [2];
   logic [7:0]  area_count_next [2];
   logic [1:0]  bank_in_use;
+  logic [1:0]  bank_claim;
+  logic [1:0]  bank_busy;
   logic [1:0]  valid_request;
   logic        served;
   logic [63:0] read_value;
@@ -86,7 +92,14 @@ module control_registers #(
     end
   end
 
-  assign valid_request = data[1:0] & bank_in_use;
+  // Count a bank as busy from the cycle after the port takes a beat that starts an area of it
+  // or swaps to it. A write served in that same cycle still acts before the beat, because the
+  // intake copies lambda from its next value and reads rows only after the area's last beat.
+  assign bank_claim[0] = intake_claim & ~intake_claim_bank;
+  assign bank_claim[1] = intake_claim & intake_claim_bank;
+  assign bank_busy = bank_in_use | bank_claim;
+
+  assign valid_request = data[1:0] & bank_busy;
 
   // Decide the command
   always_comb begin
@@ -101,15 +114,15 @@ module control_registers #(
       WRITE_REGISTER: begin
         case (number)
           CONTROL: write_control = 1'b1;
-          LAMBDA0: write_lambda0 = ~bank_in_use[0];
-          LAMBDA1: write_lambda1 = ~bank_in_use[1];
+          LAMBDA0: write_lambda0 = ~bank_busy[0];
+          LAMBDA1: write_lambda1 = ~bank_busy[1];
           TABLE_VALID: write_table_valid = valid_request == 2'b00;
           default: ;
         endcase
         served = write_control | write_lambda0 | write_lambda1 | write_table_valid;
       end
       WRITE_TABLE: begin
-        write_table = ~bank_in_use[bank];
+        write_table = ~bank_busy[bank];
         served = write_table;
       end
       READ_REGISTER: begin
@@ -172,17 +185,16 @@ module control_registers #(
     end
   end
 
+  assign lambda0_next = (apply_pending & write_lambda0) ? data[15:0] : cfg_lambda0;
+  assign lambda1_next = (apply_pending & write_lambda1) ? data[15:0] : cfg_lambda1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_lambda0 <= 16'd0;
       cfg_lambda1 <= 16'd0;
     end else begin
-      if (apply_pending & write_lambda0) begin
-        cfg_lambda0 <= data[15:0];
-      end
-      if (apply_pending & write_lambda1) begin
-        cfg_lambda1 <= data[15:0];
-      end
+      cfg_lambda0 <= lambda0_next;
+      cfg_lambda1 <= lambda1_next;
     end
   end
 
@@ -213,8 +225,8 @@ module control_registers #(
     if (rst) begin
       bank_in_use <= 2'b00;
     end else begin
-      bank_in_use[0] <= (enable_next & ~active_next) | (area_count_next[0] != 8'd0);
-      bank_in_use[1] <= (enable_next & active_next) | (area_count_next[1] != 8'd0);
+      bank_in_use[0] <= (enable_next & ~active_next) | (area_count_next[0] != 8'd0) | bank_claim[0];
+      bank_in_use[1] <= (enable_next & active_next) | (area_count_next[1] != 8'd0) | bank_claim[1];
     end
   end
 

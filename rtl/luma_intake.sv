@@ -12,8 +12,10 @@ module luma_intake (
   input  logic         cfg_active_bank,
   input  logic         cfg_swap_armed,
   input  logic [1:0]   cfg_table_valid,
-  input  logic [15:0]  cfg_lambda0,
-  input  logic [15:0]  cfg_lambda1,
+  input  logic [15:0]  lambda0_next,
+  input  logic [15:0]  lambda1_next,
+  output logic         intake_claim,
+  output logic         intake_claim_bank,
   output logic         intake_swap_take,
   output logic         intake_area_open,
   output logic         intake_area_bank,
@@ -251,6 +253,9 @@ module luma_intake (
   assign bank_now  = cfg_active_bank ^ intake_swap_take ^ swap_now;
   assign beat_bank = s1_first ? bank_now : area_bank_q;
 
+  assign intake_claim      = s1_first | swap_now;
+  assign intake_claim_bank = bank_now;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       intake_swap_take <= 1'b0;
@@ -476,13 +481,14 @@ module luma_intake (
   assign done_intra = s2_intra;
 
   // Lambda times rate in two halves, for both banks, because the area's bank is known only
-  // from this beat on
+  // from this beat on. The copy takes the register's next value, so that a write served in
+  // the cycle a beat is taken weighs that beat as well.
   logic [15:0] lambda0_q;
   logic [15:0] lambda1_q;
 
   always_ff @(posedge clk) begin
-    lambda0_q <= cfg_lambda0;
-    lambda1_q <= cfg_lambda1;
+    lambda0_q <= lambda0_next;
+    lambda1_q <= lambda1_next;
   end
 
   always_ff @(posedge clk) begin

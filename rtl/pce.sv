@@ -55,6 +55,10 @@ module pce #(
   logic [1:0]   cfg_table_valid;
   logic [15:0]  cfg_lambda0;
   logic [15:0]  cfg_lambda1;
+  logic [15:0]  lambda0_next;
+  logic [15:0]  lambda1_next;
+  logic         intake_claim;
+  logic         intake_claim_bank;
   logic         intake_swap_take;
   logic         intake_area_open;
   logic         intake_area_bank;
@@ -268,8 +272,10 @@ module pce #(
     .cfg_active_bank  (cfg_active_bank),
     .cfg_swap_armed   (cfg_swap_armed),
     .cfg_table_valid  (cfg_table_valid),
-    .cfg_lambda0      (cfg_lambda0),
-    .cfg_lambda1      (cfg_lambda1),
+    .lambda0_next     (lambda0_next),
+    .lambda1_next     (lambda1_next),
+    .intake_claim     (intake_claim),
+    .intake_claim_bank(intake_claim_bank),
     .intake_swap_take (intake_swap_take),
     .intake_area_open (intake_area_open),
     .intake_area_bank (intake_area_bank),
@@ -686,6 +692,10 @@ module pce #(
     .cfg_table_valid  (cfg_table_valid),
     .cfg_lambda0      (cfg_lambda0),
     .cfg_lambda1      (cfg_lambda1),
+    .lambda0_next     (lambda0_next),
+    .lambda1_next     (lambda1_next),
+    .intake_claim     (intake_claim),
+    .intake_claim_bank(intake_claim_bank),
     .intake_swap_take (intake_swap_take),
     .intake_area_open (intake_area_open),
     .intake_area_bank (intake_area_bank),

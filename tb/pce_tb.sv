@@ -14,7 +14,8 @@
 //   backpressure  random valid and ready on every port, long verdict stalls, then a verdict port
 //                 slower than the evaluations with zero-sign CfL
 //   bank_swap     swap with a 16x8 area in flight and an inter area stalled, write to the
-//                 busy bank refused, then served (R7)
+//                 busy bank refused, then served (R7); lambda, row and TABLE_VALID writes to the
+//                 bank swapped to, swept across the frame's first beat
 //   config        ring writes and reads of every register, hop counts, refusals, back-to-back
 //                 packets that must all be served, then tie-heavy tables and saturating costs, then
 //                 tables that make each intra mode win over noisy chroma, and zero-sign CfL
@@ -23,7 +24,8 @@
 //   source_ahead  source two superblocks ahead of the luma with the predictor stalled,
 //                 left-edge areas (R5, case 4)
 //   enable        enable cleared mid-stream, streams held at superblock boundaries, lambda
-//                 changed while disabled, pairing kept after enable (case 6)
+//                 changed while disabled, pairing kept after enable (case 6); lambda and row
+//                 writes to the active bank while disabled, swept across an area's first beat
 //   crossing      minimum-length core and ring resets swept across a command's crossing (case 5)
 //   narrow_frame  a frame one superblock wide, its luma started at stepped delays after the source;
 //                 then a superblock without areas walked ahead of its source, and one whose
@@ -1689,6 +1691,190 @@ module pce_tb;
     require(nodes_due > 16, "node verdicts due beyond the node queue");
   endtask
 
+  // Writes swept across an area's first beat
+
+  // The ring answers long after the core decides a command, so the decision cycle is taken
+  // from the register block. It is stamped like a luma handshake seen at the same edge.
+  longint decide_cycle = -1;
+
+  always @(negedge clk)
+    if (dut.u_control_ring.u_control_registers.apply_pending === 1'b1) decide_cycle = cycle + 1;
+
+  localparam int TRIAL_LAMBDA = 0;
+  localparam int TRIAL_ROW = 1;
+  localparam int TRIAL_VALID = 2;
+  localparam int LEAD_FIRST = -5;
+  localparam int LEAD_STEPS = 8;
+  localparam int LEAD_MORE = 8;
+
+  int sweep_leads[int];
+
+  function automatic sb_c new_column_superblock(bit frame_start, bit inter);
+    sb_c sb = new();
+    walk_builder builder = new();
+    sb.serial = sb_serial++;
+    sb.frame_start = frame_start;
+    sb.col0 = 1;
+    stimulus::make_content(sb, null, 8);
+    builder.build_column(sb, walk, area_serial, inter);
+    last_generated = sb;
+    return sb;
+  endfunction
+
+  // Send a packet between ring edges and resume once its first byte is on the ring
+  task automatic send_marked(ring_pkt_c p, output longint sent_at);
+    ring_sync();
+    ring_send(p);
+    do ring_sync(); while (!p.sent);
+    sent_at = cycle;
+  endtask
+
+  // Measure the cycles from a packet's first byte to its decision with a lambda write
+  task automatic command_delay(int bank, int value, output longint delay);
+    ring_pkt_c p = new(CMD_WRITE, 0, (bank == 0) ? REG_LAMBDA0 : REG_LAMBDA1, 64'(value));
+    longint sent_at;
+    p.expect_outcome = EXPECT_SERVED;
+    send_marked(p, sent_at);
+    ring_wait(p);
+    delay = decide_cycle - sent_at;
+  endtask
+
+  // Send a write and offer an area's first beat so that the port takes it lead cycles after the
+  // decision. The area's remaining beats must still be held. The answer tells which lambda and
+  // rates the whole area must have.
+  task automatic sweep_trial(beat_c first, ring_pkt_c p, longint delay, int lead, string what);
+    area_c a = first.area;
+    longint sent_at;
+    int seen;
+    p.expect_outcome = EXPECT_EITHER;
+    send_marked(p, sent_at);
+    @(negedge clk);
+    while (cycle + 2 < sent_at + delay + lead) @(negedge clk);
+    luma_q.push_back(first);
+    ring_wait(p);
+    while (!a.started) @(posedge clk);
+    seen = int'(a.first_cycle - decide_cycle);
+    sweep_leads[seen] = 1;
+    $display("[%0t] %s: first beat of %s taken %0d cycles from the decision, %s", $realtime, what,
+             a.describe(), seen, p.served ? "served" : "refused");
+    if (p.served && seen < 0)
+      fail($sformatf("%s served although %s started %0d cycles before the decision", what, a.describe(), -seen));
+    else if (p.refused && seen > 0)
+      fail($sformatf("%s refused although %s started %0d cycles after the decision", what, a.describe(), seen));
+    else ring_checks++;
+    if (p.served) begin
+      a.lambda = lambda[a.bank];
+      a.rates = bank_rates[a.bank];
+    end
+  endtask
+
+  // Lead of the next trial: one step at a time, then again over the cycles just before the
+  // decision until each of them has been hit
+  function automatic bit sweep_next(int trial, output int lead);
+    if (trial < LEAD_STEPS) begin
+      lead = LEAD_FIRST + trial;
+      return 1;
+    end
+    for (int k = -3; k <= 0; k++) if (!sweep_leads.exists(k)) begin
+      lead = k;
+      return trial < LEAD_STEPS + LEAD_MORE;
+    end
+    return 0;
+  endfunction
+
+  function automatic ring_pkt_c sweep_packet(int kind, int bank, area_c a);
+    ring_pkt_c p;
+    case (kind)
+      TRIAL_LAMBDA: p = new(CMD_WRITE, 0, (bank == 0) ? REG_LAMBDA0 : REG_LAMBDA1, 64'(between(20000, 60000)));
+      TRIAL_ROW: p = new(CMD_TABLE, bank, 2 * a.y_mode[3], {random32(), random32()});
+      default: p = new(CMD_WRITE, 0, REG_TABLE_VALID, (bank == 0) ? 64'h1 : 64'h2);
+    endcase
+    return p;
+  endfunction
+
+  function automatic string sweep_name(int kind, int bank);
+    case (kind)
+      TRIAL_LAMBDA: return $sformatf("LAMBDA%0d write", bank);
+      TRIAL_ROW: return $sformatf("bank %0d row write", bank);
+      default: return $sformatf("TABLE_VALID write of bank %0d", bank);
+    endcase
+  endfunction
+
+  // Input A: a write to the bank that the next frame swaps to, swept across that frame's first
+  // beat, which is the first beat of an intra SPLIT area
+  task automatic swap_sweep(int kind);
+    int lead;
+    sweep_leads.delete();
+    for (int trial = 0; sweep_next(trial, lead); trial++) begin
+      sb_c sb;
+      ring_pkt_c p;
+      longint delay;
+      int target;
+      drain();
+      target = 1 - active;
+      ring_write(REG_CONTROL, 64'h3);
+      sb = new_column_superblock(1, 0);
+      queue_source(sb);
+      command_delay(target, (target == 0) ? 500 : 900, delay);
+      p = sweep_packet(kind, target, sb.beats[0].area);
+      sweep_trial(sb.beats[0], p, delay, lead, sweep_name(kind, target));
+      require(active == target, "swap at the swept frame start");
+      for (int k = 1; k < sb.beats.size(); k++) luma_q.push_back(sb.beats[k]);
+    end
+    drain();
+    for (int k = -3; k <= 0; k++)
+      require(sweep_leads.exists(k), $sformatf("swap sweep %0d with the first beat %0d cycles from the decision",
+                                               kind, k));
+  endtask
+
+  // Input B: the active bank while disabled inside a superblock, one trial at each area after the
+  // first of a column superblock
+  task automatic disabled_sweep(int kind);
+    int lead;
+    int trial = 0;
+    sweep_leads.delete();
+    while (sweep_next(trial, lead)) begin
+      sb_c sb;
+      int next = 0;
+      if (!enable) enable_engine();
+      sb = new_column_superblock(0, kind == TRIAL_LAMBDA);
+      queue_source(sb);
+      for (int area = 0; area < sb.areas.size(); area++) begin
+        area_c a = sb.areas[area];
+        ring_pkt_c p;
+        longint delay;
+        int first = -1;
+        foreach (sb.beats[k]) if (sb.beats[k].area == a && sb.beats[k].area_first) first = k;
+        for (; next < first; next++) luma_q.push_back(sb.beats[next]);
+        if (area == 0) begin
+          next++;
+          luma_q.push_back(sb.beats[first]);
+          continue;
+        end
+        while (luma_q.size() > 0 || luma_have || started_areas != verdict_areas) @(posedge clk);
+        if (enable) begin
+          ring_write(REG_CONTROL, 64'h0);
+          sb_start_forbidden = 1;
+          src_first_forbidden = 1;
+        end
+        wait_cycles(40);
+        if (!sweep_next(trial, lead)) break;
+        command_delay(0, 700, delay);
+        p = sweep_packet(kind, 0, a);
+        sweep_trial(sb.beats[first], p, delay, lead, sweep_name(kind, 0));
+        next = first + 1;
+        trial++;
+      end
+      for (; next < sb.beats.size(); next++) luma_q.push_back(sb.beats[next]);
+      while (!sb.luma_ended || started_areas != verdict_areas) @(posedge clk);
+    end
+    enable_engine();
+    drain();
+    for (int k = -3; k <= 0; k++)
+      require(sweep_leads.exists(k), $sformatf("disabled sweep %0d with the first beat %0d cycles from the decision",
+                                               kind, k));
+  endtask
+
   task automatic run_bank_swap();
     sb_c sb;
     sb_c sb_swap;
@@ -1795,6 +1981,11 @@ module pce_tb;
     queue_superblock(sb);
     drain();
     require(active == 0, "active bank swapped back");
+    walk = default_walk();
+    walk.p_inter = 0;
+    swap_sweep(TRIAL_LAMBDA);
+    swap_sweep(TRIAL_ROW);
+    swap_sweep(TRIAL_VALID);
   endtask
 
   task automatic run_config();
@@ -2046,6 +2237,8 @@ module pce_tb;
     ring_read(REG_STATUS, value);
     enable_engine();
     drain();
+    disabled_sweep(TRIAL_LAMBDA);
+    disabled_sweep(TRIAL_ROW);
   endtask
 
   // Superblocks each sent after its left neighbour was released, so that the left column comes

@@ -708,6 +708,37 @@ package pce_tb_pkg;
       end_b.end_node = node;
     endfunction
 
+    // Walk with one SPLIT area, all intra or all inter, in each 8x8 node of the left column
+    function void build_column(sb_c target, walk_cfg_t c, ref int serial, input bit inter);
+      cfg = c;
+      sb = target;
+      area_serial = serial;
+      first_beat = 1;
+      sb.root = new(3, 0, 0);
+      column_node(sb.root, inter);
+      serial = area_serial;
+    endfunction
+
+    function void column_node(node_c node, bit inter);
+      beat_c end_b;
+      node.sb = sb;
+      if (node.level > 1 || (node.level == 1 && node.nx == 0)) begin
+        int step = (node.level == 3) ? 4 : (node.level == 2) ? 2 : 1;
+        for (int k = 0; k < 4; k++) begin
+          node_c child = new(node.level - 1, node.nx + step * (k % 2), node.ny + step * (k / 2));
+          node.children.push_back(child);
+          column_node(child, inter);
+        end
+      end else if (node.level == 0 && node.nx == 0) begin
+        area_c a = make_area(node, SHAPE_SPLIT, 0, 2 * node.ny);
+        a.inter = inter;
+        a.y_mode[3] = inter ? between(13, 15) : below(13);
+        emit_area(a);
+      end
+      end_b = add_beat(end_beat(node.level, node.nx, node.ny));
+      end_b.end_node = node;
+    endfunction
+
     function void build(sb_c target, walk_cfg_t c, ref int serial);
       cfg = c;
       sb = target;
