@@ -614,7 +614,9 @@ module evaluation_scheduler #(
     seq_abort = seq_active && seq_background
                 && ((operands_valid && !operands_costed && !(seq_set == operands_set && seq_block == operands_block))
                     || set_ended[seq_set]);
-    seq_pause = seq_background && operands_valid && operands_costed;
+    // Hold every costing while an area with a costed block waits to start. A demand costing left running by an
+    // area that turned inter is held too, so that no start path (queue head or fast path) meets one of its calls.
+    seq_pause = operands_valid && operands_costed;
     call_set = seq_set;
     call_block = seq_block;
     call_half = seq_half;
@@ -624,8 +626,7 @@ module evaluation_scheduler #(
     call_pending = seq_active;
     call_two = call_block[2];
     call_last = call_window == 2'(WINDOWS - 1) && call_plane && (call_half || !call_two);
-    intra_call = call_pending && !seq_abort && !seq_pause && !col0_abort && !(head_cfl && start_ready) && !inter_ok
-                 && lanes_free_later;
+    intra_call = call_pending && !seq_abort && !seq_pause && !col0_abort && !inter_ok && lanes_free_later;
   end
 
   always_ff @(posedge clk) begin

@@ -19,7 +19,8 @@
 //                 packets that must all be served, then tie-heavy tables and saturating costs, then
 //                 tables that make each intra mode win over noisy chroma, and zero-sign CfL
 //   long_pred     400-cycle predictions while later nodes continue, more than eight inter
-//                 areas queued (case 2)
+//                 areas queued (case 2), then pair areas whose upper area starts its CfL on
+//                 the fast path while the inter lower area's block is still costed
 //   source_ahead  source two superblocks ahead of the luma with the predictor stalled,
 //                 left-edge areas (R5, case 4)
 //   enable        enable cleared mid-stream, streams held at superblock boundaries, lambda
@@ -1955,6 +1956,119 @@ module pce_tb;
     require(active == 1, "swap to the zero-sign bank");
   endtask
 
+  // Pair areas of a 16x16 node whose lower area turns inter while its chroma block is costed on
+  // demand, and whose upper area, costed in the background, reaches the engine with its AC on an
+  // idle job queue. The left 4x16 area that follows is inter, and its prediction return is one
+  // cycle later in every node, so that its inter issue steps across the upper area's CfL start in
+  // the next node. The lead is junk beats, long enough for the background costing to finish the
+  // upper block but not the lower one.
+  localparam int RACE_NODES = 15;
+  localparam int RACE_TAIL_JUNK = 60;
+  localparam int RACE_DELAY_BASE = 74;
+  localparam int RACE_LAMBDA = 65535;
+
+  // CfL wins every intra area with U sign NEG at one magnitude and V sign ZERO
+  function automatic void race_bank(output bank_t bank, input int magnitude);
+    for (int r = 0; r < 256; r++) begin
+      bank[r][63:32] = random32();
+      bank[r][31:0] = random32();
+    end
+    for (int k = 0; k < 13 * 14; k++) bank[2 * (k / 14) + (k % 14) / 8][8 * (k % 14 % 8) +: 8] = (k % 14 == 13) ? 8'd0 : 8'd255;
+    for (int k = 0; k < 96; k++)
+      bank[32 + 2 * (k / 16) + (k % 16) / 8][8 * (k % 8) +: 8] = (k % 16 == magnitude - 1) ? 8'd0 : 8'd255;
+    bank[48] = {{5{8'd255}}, 8'd0, {2{8'd255}}};
+  endfunction
+
+  function automatic void race_leaf(walk_builder builder, node_c node, int lead, int trial);
+    // the first node has no areas, so that the walk starts on an end beat
+    if (trial > 0) begin
+      area_c lower = builder.make_area(node, SHAPE_HORZ4, 2 * node.nx, 2 * node.ny + 2);
+      area_c upper = builder.make_area(node, SHAPE_HORZ4, 2 * node.nx, 2 * node.ny);
+      lower.inter = 1;
+      lower.y_mode[shape_subs(SHAPE_HORZ4) - 1] = INTER_MODE;
+      upper.inter = 0;
+      upper.y_mode[shape_subs(SHAPE_HORZ4) - 1] = below(13);
+      for (int k = 0; k < lead; k++) builder.add_junk();
+      builder.emit_area(lower);
+      builder.emit_area(upper);
+      if (trial < RACE_NODES) begin
+        area_c left = builder.make_area(node, SHAPE_VERT4, 2 * node.nx, 2 * node.ny);
+        left.inter = 1;
+        left.y_mode[shape_subs(SHAPE_VERT4) - 1] = INTER_MODE;
+        left.extra_delay = RACE_DELAY_BASE + trial;
+        builder.emit_area(left);
+      end
+      for (int k = 0; k < RACE_TAIL_JUNK; k++) builder.add_junk();
+    end
+  endfunction
+
+  function automatic void race_end(walk_builder builder, node_c node);
+    beat_c end_b = builder.add_beat(end_beat(node.level, node.nx, node.ny));
+    end_b.end_node = node;
+  endfunction
+
+  // Walk of 16x16 nodes without children, in Z order
+  function automatic sb_c race_superblock(int lead);
+    sb_c sb = new();
+    walk_builder builder = new();
+    sb.serial = sb_serial++;
+    sb.frame_start = 1;
+    sb.col0 = 1;
+    stimulus::make_content(sb, null, 8);
+    builder.cfg = walk;
+    builder.cfg.garbage = 0;
+    builder.sb = sb;
+    builder.area_serial = area_serial;
+    builder.first_beat = 1;
+    sb.root = new(3, 0, 0);
+    sb.root.sb = sb;
+    for (int q = 0; q < 4; q++) begin
+      node_c quarter = new(2, 4 * (q % 2), 4 * (q / 2));
+      quarter.sb = sb;
+      sb.root.children.push_back(quarter);
+      for (int k = 0; k < 4; k++) begin
+        node_c node = new(1, quarter.nx + 2 * (k % 2), quarter.ny + 2 * (k / 2));
+        node.sb = sb;
+        quarter.children.push_back(node);
+        race_leaf(builder, node, lead, 4 * q + k);
+        race_end(builder, node);
+      end
+      race_end(builder, quarter);
+    end
+    race_end(builder, sb.root);
+    area_serial = builder.area_serial;
+    last_generated = sb;
+    return sb;
+  endfunction
+
+  // The CfL lane cycle that meets a stray intra call carries U NEG magnitudes LANES+1 to 2*LANES of
+  // the second half, so the bank makes one of them win and a wrong SATD shows in the cost.
+  task automatic run_grant_race();
+    bank_t steer;
+    sb_c sb;
+    int lead = (lanes == 8) ? 20 : 28;
+    int won = 0;
+    $display("[%0t] grant race: %0d nodes of pair areas, lead %0d beats", $realtime, RACE_NODES, lead);
+    race_bank(steer, lanes + 2);
+    load_bank(1, steer, RACE_LAMBDA);
+    ring_write(REG_CONTROL, 64'h3);
+    pred_delay = 1;
+    rsp_gap = 0;
+    req_ready_percent = 100;
+    verdict_ready_percent = 100;
+    sb = race_superblock(lead);
+    queue_source(sb);
+    while (!sb.src_complete) @(posedge clk);
+    queue_luma(sb);
+    drain();
+    foreach (sb.areas[k])
+      if (!sb.areas[k].inter && sb.areas[k].chroma.mode == CFL_PRED && sb.areas[k].chroma.joint == 2
+          && sb.areas[k].chroma.mag_u == lanes + 1) won++;
+    require(active == 1, "swap to the pair area bank");
+    $display("[%0t] grant race: %0d of %0d upper pair areas chose the steered CfL", $realtime, won, RACE_NODES);
+    require(won == RACE_NODES, "CfL with the steered U magnitude on every upper pair area");
+  endtask
+
   task automatic run_long_pred();
     sb_c sb;
     walk.p_inter = 0;
@@ -1993,6 +2107,7 @@ module pce_tb;
     drain();
     require(cover_outstanding_max == 8, "eight predictions outstanding");
     require(cover_verdicts_past_inter > 0, "intra verdicts of later areas while an inter area waits");
+    run_grant_race();
   endtask
 
   task automatic run_source_ahead();
