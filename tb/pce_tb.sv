@@ -810,6 +810,7 @@ module pce_tb;
       end
       1: begin
         p.out_cycle = ring_cycle;
+        p.answer_cycle = cycle;
         if (b === 8'hC0) p.served = 1;
         else if (b === 8'hA0) p.refused = 1;
         else fail($sformatf("%s left with byte 0 0x%02h, neither served nor refused", p.describe(), b));
@@ -1694,21 +1695,25 @@ module pce_tb;
 
   // Writes swept across an area's first beat
 
-  // The ring answers long after the core decides a command, so the decision cycle is taken
-  // from the register block. It is stamped like a luma handshake seen at the same edge.
-  longint decide_cycle = -1;
-
-  always @(negedge clk)
-    if (dut.u_control_ring.u_control_registers.apply_pending === 1'b1) decide_cycle = cycle + 1;
-
+  // The decision cycle of a ring command is not visible at the ports. The sweeps therefore place
+  // the first beat at an offset, in clk cycles, from the cycle the packet's first byte went on the
+  // ring. The boundary between served and refused is found by halving, then crossed one cycle at
+  // a time. The decision delay can vary by a cycle with the phase of clk against ring_clk.
   localparam int TRIAL_LAMBDA = 0;
   localparam int TRIAL_ROW = 1;
   localparam int TRIAL_VALID = 2;
-  localparam int LEAD_FIRST = -5;
-  localparam int LEAD_STEPS = 8;
-  localparam int LEAD_MORE = 8;
+  localparam int OFFSET_FIRST = 2;
+  localparam int STEPS_BELOW = 4;
+  localparam int STEPS_ABOVE = 4;
+  localparam int SWEEP_TRIALS = 32;
 
-  int sweep_leads[int];
+  int sweep_refused[$];
+  int sweep_served[$];
+  int lambda_refused = -1;
+  int lambda_served = -1;
+  int sweep_answer;
+  int sweep_base;
+  int sweep_offered[int];
 
   function automatic sb_c new_column_superblock(bit frame_start, bit inter);
     sb_c sb = new();
@@ -1730,58 +1735,140 @@ module pce_tb;
     sent_at = cycle;
   endtask
 
-  // Measure the cycles from a packet's first byte to its decision with a lambda write
-  task automatic command_delay(int bank, int value, output longint delay);
-    ring_pkt_c p = new(CMD_WRITE, 0, (bank == 0) ? REG_LAMBDA0 : REG_LAMBDA1, 64'(value));
-    longint sent_at;
-    p.expect_outcome = EXPECT_SERVED;
-    send_marked(p, sent_at);
-    ring_wait(p);
-    delay = decide_cycle - sent_at;
-  endtask
+  function automatic void sweep_start();
+    sweep_refused.delete();
+    sweep_served.delete();
+    sweep_answer = -1;
+    sweep_base = -1;
+    sweep_offered.delete();
+  endfunction
 
-  // Send a write and offer an area's first beat so that the port takes it lead cycles after the
-  // decision. The area's remaining beats must still be held. The answer tells which lambda and
-  // rates the whole area must have.
-  task automatic sweep_trial(beat_c first, ring_pkt_c p, longint delay, int lead, string what);
+  function automatic bit offset_seen(int offset);
+    foreach (sweep_refused[k]) if (sweep_refused[k] == offset) return 1;
+    foreach (sweep_served[k]) if (sweep_served[k] == offset) return 1;
+    return 0;
+  endfunction
+
+  function automatic int highest_refused();
+    int low = -1;
+    foreach (sweep_refused[k]) if (sweep_refused[k] > low) low = sweep_refused[k];
+    return low;
+  endfunction
+
+  function automatic int lowest_served();
+    int high = -1;
+    foreach (sweep_served[k]) if (high < 0 || sweep_served[k] < high) high = sweep_served[k];
+    return high;
+  endfunction
+
+  // Offset of the next trial: a surely refused one, then two ring cycles before the answer,
+  // then halving until the outcomes are a cycle apart, then each offset near that boundary in
+  // turn. The port can take a beat a cycle or two later than offered, so a missed offset is
+  // offered again from up to two cycles earlier, least tried first, and given up after two tries
+  // from each.
+  function automatic bit sweep_next(output int offset);
+    int trials = sweep_refused.size() + sweep_served.size();
+    int low = highest_refused();
+    int high = lowest_served();
+    offset = 0;
+    if (trials >= SWEEP_TRIALS) return 0;
+    if (trials == 0) begin
+      offset = OFFSET_FIRST;
+      return 1;
+    end
+    if (trials == 1) begin
+      offset = sweep_answer - int'(16.0 / period_ns);
+      return 1;
+    end
+    if (low < 0 || high < 0) return 0;
+    if (sweep_base < 0 && high - low > 1) begin
+      offset = (low + high) / 2;
+      return 1;
+    end
+    if (sweep_base < 0) sweep_base = high;
+    for (int k = sweep_base - STEPS_BELOW; k < sweep_base + STEPS_ABOVE; k++)
+      if (!offset_seen(k)) begin
+        int tries = -1;
+        for (int early = 0; early <= 2; early++) begin
+          int n = sweep_offered.exists(k - early) ? sweep_offered[k - early] : 0;
+          if (tries < 0 || n < tries) begin
+            tries = n;
+            offset = k - early;
+          end
+        end
+        if (tries < 2) return 1;
+      end
+    return 0;
+  endfunction
+
+  // Send a write and offer an area's first beat so that the port takes it offset cycles after the
+  // packet's first byte. The area's remaining beats must still be held. The answer tells which
+  // lambda and rates the whole area must have, and its verdict is checked against them.
+  task automatic sweep_trial(beat_c first, ring_pkt_c p, int offset, string what);
     area_c a = first.area;
     longint sent_at;
-    int seen;
+    int taken;
     p.expect_outcome = EXPECT_EITHER;
     send_marked(p, sent_at);
     @(negedge clk);
-    while (cycle + 2 < sent_at + delay + lead) @(negedge clk);
+    while (cycle + 2 < sent_at + offset) @(negedge clk);
     luma_q.push_back(first);
     ring_wait(p);
     while (!a.started) @(posedge clk);
-    seen = int'(a.first_cycle - decide_cycle);
-    sweep_leads[seen] = 1;
-    $display("[%0t] %s: first beat of %s taken %0d cycles from the decision, %s", $realtime, what,
-             a.describe(), seen, p.served ? "served" : "refused");
-    if (p.served && seen < 0)
-      fail($sformatf("%s served although %s started %0d cycles before the decision", what, a.describe(), -seen));
-    else if (p.refused && seen > 0)
-      fail($sformatf("%s refused although %s started %0d cycles after the decision", what, a.describe(), seen));
-    else ring_checks++;
+    taken = int'(a.first_cycle - sent_at);
+    sweep_offered[offset] = sweep_offered.exists(offset) ? sweep_offered[offset] + 1 : 1;
+    if (sweep_answer < 0) sweep_answer = int'(p.answer_cycle - sent_at);
+    $display("[%0t] %s: first beat of %s offered for %0d, taken %0d cycles after the packet's first byte, %s after %0d",
+             $realtime, what, a.describe(), offset, taken, p.served ? "served" : "refused",
+             int'(p.answer_cycle - sent_at));
+    if (!p.served && !p.refused) fail($sformatf("%s neither served nor refused", what));
     if (p.served) begin
+      sweep_served.push_back(taken);
       a.lambda = lambda[a.bank];
       a.rates = bank_rates[a.bank];
-    end
+    end else sweep_refused.push_back(taken);
   endtask
 
-  // Lead of the next trial: one step at a time, then again over the cycles just before the
-  // decision until each of them has been hit
-  function automatic bit sweep_next(int trial, output int lead);
-    if (trial < LEAD_STEPS) begin
-      lead = LEAD_FIRST + trial;
-      return 1;
-    end
-    for (int k = -3; k <= 0; k++) if (!sweep_leads.exists(k)) begin
-      lead = k;
-      return trial < LEAD_STEPS + LEAD_MORE;
-    end
-    return 0;
-  endfunction
+  // Both answers seen, a served and a refused first beat at most a cycle apart, several of each
+  // near the boundary, and no refusal above a served offset other than at a shared offset. Every
+  // command takes the same path to the core (interface specification, Configuration ring), so row
+  // and TABLE_VALID writes must also keep to the boundary of the lambda writes swept before them
+  // in the same setting.
+  task automatic sweep_finish(int kind, string what);
+    int low = highest_refused();
+    int high = lowest_served();
+    int gap = -1;
+    int near_refused = 0;
+    int near_served = 0;
+    foreach (sweep_refused[k]) if (sweep_refused[k] >= low - STEPS_BELOW + 1) near_refused++;
+    foreach (sweep_served[k]) if (sweep_served[k] <= high + STEPS_ABOVE - 1) near_served++;
+    $display("%s: %0d trials, refused up to offset %0d, served from offset %0d", what,
+             sweep_refused.size() + sweep_served.size(), low, high);
+    foreach (sweep_refused[r])
+      foreach (sweep_served[s]) begin
+        int apart = (sweep_refused[r] > sweep_served[s]) ? sweep_refused[r] - sweep_served[s]
+                    : sweep_served[s] - sweep_refused[r];
+        if (gap < 0 || apart < gap) gap = apart;
+      end
+    require(sweep_refused.size() > 0 && sweep_served.size() > 0, $sformatf("%s served and refused", what));
+    require(gap >= 0 && gap <= 1, $sformatf("%s served and refused at first beats a cycle apart", what));
+    require(near_refused >= 3 && near_served >= 3,
+            $sformatf("%s with three trials on each side within %0d cycles of the boundary", what, STEPS_BELOW));
+    if (high >= 0 && low > high)
+      fail($sformatf("%s refused with the first beat at offset %0d, but served at offset %0d", what, low, high));
+    else ring_checks++;
+    if (kind == TRIAL_LAMBDA) begin
+      lambda_refused = low;
+      lambda_served = high;
+    end else if (lambda_served < 0) fail($sformatf("%s swept with no lambda boundary to compare", what));
+    else if (high >= 0 && lambda_refused > high)
+      fail($sformatf("%s served with the first beat at offset %0d, where a lambda write was refused at %0d", what,
+                     high, lambda_refused));
+    else if (low > lambda_served)
+      fail($sformatf("%s refused with the first beat at offset %0d, where a lambda write was served at %0d", what,
+                     low, lambda_served));
+    else ring_checks++;
+  endtask
 
   function automatic ring_pkt_c sweep_packet(int kind, int bank, area_c a);
     ring_pkt_c p;
@@ -1801,40 +1888,47 @@ module pce_tb;
     endcase
   endfunction
 
+  function automatic string sweep_kind(int kind);
+    case (kind)
+      TRIAL_LAMBDA: return "lambda";
+      TRIAL_ROW: return "row";
+      default: return "TABLE_VALID";
+    endcase
+  endfunction
+
+  // Rows are read after an area's last beat and TABLE_VALID of a valid bank changes nothing, so the
+  // refusal window of row and TABLE_VALID writes is not visible at the ports. Only a boundary more
+  // than a cycle away from that of the lambda writes is seen.
+
   // Input A: a write to the bank that the next frame swaps to, swept across that frame's first
   // beat, which is the first beat of an intra SPLIT area
   task automatic swap_sweep(int kind);
-    int lead;
-    sweep_leads.delete();
-    for (int trial = 0; sweep_next(trial, lead); trial++) begin
+    int offset;
+    sweep_start();
+    while (sweep_next(offset)) begin
       sb_c sb;
       ring_pkt_c p;
-      longint delay;
       int target;
       drain();
       target = 1 - active;
       ring_write(REG_CONTROL, 64'h3);
       sb = new_column_superblock(1, 0);
       queue_source(sb);
-      command_delay(target, (target == 0) ? 500 : 900, delay);
       p = sweep_packet(kind, target, sb.beats[0].area);
-      sweep_trial(sb.beats[0], p, delay, lead, sweep_name(kind, target));
+      sweep_trial(sb.beats[0], p, offset, sweep_name(kind, target));
       require(active == target, "swap at the swept frame start");
       for (int k = 1; k < sb.beats.size(); k++) luma_q.push_back(sb.beats[k]);
     end
     drain();
-    for (int k = -3; k <= 0; k++)
-      require(sweep_leads.exists(k), $sformatf("swap sweep %0d with the first beat %0d cycles from the decision",
-                                               kind, k));
+    sweep_finish(kind, $sformatf("%s writes across a swap", sweep_kind(kind)));
   endtask
 
   // Input B: the active bank while disabled inside a superblock, one trial at each area after the
   // first of a column superblock
   task automatic disabled_sweep(int kind);
-    int lead;
-    int trial = 0;
-    sweep_leads.delete();
-    while (sweep_next(trial, lead)) begin
+    int offset;
+    sweep_start();
+    while (sweep_next(offset)) begin
       sb_c sb;
       int next = 0;
       if (!enable) enable_engine();
@@ -1843,7 +1937,6 @@ module pce_tb;
       for (int area = 0; area < sb.areas.size(); area++) begin
         area_c a = sb.areas[area];
         ring_pkt_c p;
-        longint delay;
         int first = -1;
         foreach (sb.beats[k]) if (sb.beats[k].area == a && sb.beats[k].area_first) first = k;
         for (; next < first; next++) luma_q.push_back(sb.beats[next]);
@@ -1859,21 +1952,17 @@ module pce_tb;
           src_first_forbidden = 1;
         end
         wait_cycles(40);
-        if (!sweep_next(trial, lead)) break;
-        command_delay(0, 700, delay);
+        if (!sweep_next(offset)) break;
         p = sweep_packet(kind, 0, a);
-        sweep_trial(sb.beats[first], p, delay, lead, sweep_name(kind, 0));
+        sweep_trial(sb.beats[first], p, offset, sweep_name(kind, 0));
         next = first + 1;
-        trial++;
       end
       for (; next < sb.beats.size(); next++) luma_q.push_back(sb.beats[next]);
       while (!sb.luma_ended || started_areas != verdict_areas) @(posedge clk);
     end
     enable_engine();
     drain();
-    for (int k = -3; k <= 0; k++)
-      require(sweep_leads.exists(k), $sformatf("disabled sweep %0d with the first beat %0d cycles from the decision",
-                                               kind, k));
+    sweep_finish(kind, $sformatf("%s writes while disabled", sweep_kind(kind)));
   endtask
 
   task automatic run_bank_swap();

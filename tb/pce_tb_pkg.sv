@@ -784,6 +784,7 @@ package pce_tb_pkg;
     logic [63:0] read_mask;
     longint start_cycle = -1;
     longint out_cycle = -1;
+    longint answer_cycle = -1;  // core cycle in which the bench saw byte 0 come back
     bit sent;
     bit done;
     bit served;
