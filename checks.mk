@@ -23,7 +23,8 @@ MACRO_MODELS     = model/fakeram7_128x64.sv model/fakeram_256x64.sv model/fakera
 CLOCK_GATE_MODEL = model/ICGx1_ASAP7_75t_R.sv
 
 .PHONY: checks checks-bad check-trunk check-trunk-placed check-trunk-bad clock-report clock-report-placed \
-        clock-report-bad slvt-share slvt-share-bad scan-shift scan-shift-bad reset-x reset-x-bad latency-seeds
+        clock-report-bad slvt-share slvt-share-bad scan-shift scan-shift-bad reset-x reset-x-bad latency-seeds \
+        sparse-throughput
 
 checks: check-trunk clock-report slvt-share scan-shift reset-x
 checks-bad: check-trunk-bad clock-report-bad slvt-share-bad scan-shift-bad reset-x-bad
@@ -206,14 +207,17 @@ reset-x-bad: $(RESET_X_DIR)/files.f tests/reset_x/reset_x_tb.sv $(RTL_FILES) $(C
 LATENCY_LANES =
 LATENCY_DIR   = $(CHECKS_DIR)/latency$(if $(LATENCY_LANES),-lanes$(LATENCY_LANES))
 LATENCY_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
-LATENCY_RTL   = $(if $(LATENCY_LANES),$(patsubst rtl/pce.sv,$(LATENCY_DIR)/pce.sv,$(RTL_FILES)),$(RTL_FILES))
+LATENCY_RTL   = $(call lanes_rtl,$(LATENCY_LANES))
 BENCH_FILES   = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 LANES_LINE    = ^  parameter int LANES = [0-9]*$$
 
-$(LATENCY_DIR)/pce.sv: rtl/pce.sv
-	@mkdir -p $(LATENCY_DIR)
-	@test "$$(grep -c '$(LANES_LINE)' $<)" = 1 || { echo "latency: rtl/pce.sv has no single LANES parameter line"; exit 1; }
-	sed 's/$(LANES_LINE)/  parameter int LANES = $(LATENCY_LANES)/' $< > $@
+# RTL files with the top swapped for a copy whose lane count is $(1), or the design's own if $(1) is empty
+lanes_rtl = $(if $(1),$(patsubst rtl/pce.sv,$(CHECKS_DIR)/lanes$(1)/pce.sv,$(RTL_FILES)),$(RTL_FILES))
+
+$(CHECKS_DIR)/lanes%/pce.sv: rtl/pce.sv
+	@mkdir -p $(dir $@)
+	@test "$$(grep -c '$(LANES_LINE)' $<)" = 1 || { echo "lanes: rtl/pce.sv has no single LANES parameter line"; exit 1; }
+	sed 's/$(LANES_LINE)/  parameter int LANES = $*/' $< > $@
 
 $(LATENCY_DIR)/files.f: $(DESIGN_JSON)
 	@mkdir -p $(LATENCY_DIR)
@@ -234,3 +238,34 @@ latency-seeds: $(LATENCY_DIR)/files.f $(LATENCY_RTL) $(BENCH_FILES) $(CLOCK_GATE
 	done; \
 	if [ -n "$$failed" ]; then echo "latency: FAIL on seeds$$failed"; exit 1; fi; \
 	echo "latency: PASS on seeds $(LATENCY_SEEDS)"
+
+# Sparse-node run of the bench over a few seeds, in a two-state build of its own. SPARSE_LANES=N
+# builds it with a copy of the top whose lane count is N, as LATENCY_LANES does.
+SPARSE_LANES =
+SPARSE_DIR   = $(CHECKS_DIR)/sparse$(if $(SPARSE_LANES),-lanes$(SPARSE_LANES))
+SPARSE_SEEDS = 1 2 3
+SPARSE_RTL   = $(call lanes_rtl,$(SPARSE_LANES))
+
+$(SPARSE_DIR)/files.f: $(DESIGN_JSON)
+	@mkdir -p $(SPARSE_DIR)
+	printf '%s\n' $(SPARSE_RTL) $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(BENCH_FILES) > $@
+
+# A run passes only with exit 0, its figure and the bench's pass line
+sparse-throughput: $(SPARSE_DIR)/files.f $(SPARSE_RTL) $(BENCH_FILES) $(CLOCK_GATE_MODEL) $(MACRO_MODELS)
+	$(call verilate_list,$(SPARSE_DIR)/files.f,pce_tb,$(SPARSE_DIR)/obj) > $(SPARSE_DIR)/build.log 2>&1 || { tail -20 $(SPARSE_DIR)/build.log; exit 1; }
+	@failed=""; for seed in $(SPARSE_SEEDS); do \
+	  log=$(SPARSE_DIR)/seed$$seed.log; \
+	  $(SPARSE_DIR)/obj/bench +test=sparse +seed=$$seed +period_ns=0.689 > $$log 2>&1; \
+	  status=$$?; \
+	  figure=$$(sed -n 's/^FIGURE sparse_evaluation_cycles \([0-9][0-9]*\)$$/\1/p' $$log); \
+	  grep "^sparse: superblock" $$log; \
+	  if [ $$status -eq 0 ] && [ -n "$$figure" ] && grep -q "^BENCH PASS" $$log; then \
+	    echo "sparse: seed $$seed, FIGURE sparse_evaluation_cycles $$figure, pass"; \
+	  else \
+	    grep -m 3 "^ERROR" $$log; \
+	    echo "sparse: seed $$seed, FIGURE sparse_evaluation_cycles $${figure:-missing}, FAIL (exit $$status)"; \
+	    failed="$$failed $$seed"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sparse-throughput: FAIL on seeds$$failed"; exit 1; fi; \
+	echo "sparse-throughput: PASS on seeds $(SPARSE_SEEDS)"

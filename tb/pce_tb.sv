@@ -29,6 +29,8 @@
 //                 then a superblock without areas walked ahead of its source, and one whose
 //                 left-column areas wait for theirs; then one sent after its left neighbour was
 //                 released, and a row of eight without areas walked while the source is held
+//   sparse        three superblocks of 16x16 nodes split into 8x8 nodes, one intra 8x8 area in
+//                 each 16x16 node, source ahead of luma; FIGURE sparse_evaluation_cycles
 // Every run checks the four-state outputs after reset (R8) and holds scan_en and test_mode
 // at 0 (R11).
 
@@ -1995,6 +1997,114 @@ module pce_tb;
     require(cover_verdicts_past_inter > 0, "intra verdicts of later areas while an inter area waits");
   endtask
 
+  // Sparse walk: every 16x16 node split into four 8x8 nodes, one of which holds one intra area
+  // (SPLIT, HORZ or VERT), and no cost beats
+  function automatic void sparse_node(walk_builder builder, node_c node, bit with_area, int shape);
+    beat_c end_b;
+    node.sb = builder.sb;
+    if (node.level > 0) begin
+      int step = (node.level == 3) ? 4 : (node.level == 2) ? 2 : 1;
+      int area_child = below(4);
+      int area_shape = between(SHAPE_SPLIT, SHAPE_VERT);
+      for (int k = 0; k < 4; k++) begin
+        node_c child = new(node.level - 1, node.nx + step * (k % 2), node.ny + step * (k / 2));
+        node.children.push_back(child);
+        sparse_node(builder, child, node.level == 1 && k == area_child, area_shape);
+      end
+    end else if (with_area) begin
+      builder.emit_area(builder.make_area(node, shape, 2 * node.nx, 2 * node.ny));
+    end
+    end_b = builder.add_beat(end_beat(node.level, node.nx, node.ny));
+    end_b.end_node = node;
+  endfunction
+
+  function automatic sb_c new_sparse_superblock(bit frame_start, bit col0);
+    sb_c sb = new();
+    walk_builder builder = new();
+    sb.serial = sb_serial++;
+    sb.frame_start = frame_start;
+    sb.col0 = col0;
+    stimulus::make_content(sb, col0 ? null : last_generated, 8);
+    builder.cfg = walk;
+    builder.sb = sb;
+    builder.area_serial = area_serial;
+    builder.first_beat = 1;
+    sb.root = new(3, 0, 0);
+    sparse_node(builder, sb.root, 0, SHAPE_SPLIT);
+    area_serial = builder.area_serial;
+    last_generated = sb;
+    return sb;
+  endfunction
+
+  // Each superblock is measured from its first area verdict to its last. Every area of this walk
+  // is one chroma 4x4 evaluation, so the window holds one evaluation fewer than the superblock has
+  // areas. The figure is the slowest superblock's average, rounded up.
+  localparam int SPARSE_SUPERBLOCKS = 3;
+
+  task automatic run_sparse();
+    sb_c sbs[SPARSE_SUPERBLOCKS];
+    int held[SPARSE_SUPERBLOCKS];
+    bit counting = 1;
+    int measured = 0;
+    int worst = 0;
+    walk.p_inter = 0;
+    start_engine();
+    if (lanes == 0) fail("no lane count read from STATUS");
+
+    // queue every source at once. The engine takes the third only after the first is released.
+    for (int k = 0; k < SPARSE_SUPERBLOCKS; k++) begin
+      sbs[k] = new_sparse_superblock(k == 0, k == 0);
+      if (sbs[k].areas.size() != 16) fail($sformatf("sparse walk of superblock %0d has %0d areas", k,
+                                                    sbs[k].areas.size()));
+      held[k] = 0;
+      queue_source(sbs[k]);
+    end
+
+    // count the cycles in which the engine holds a luma beat back
+    fork
+      while (counting) begin
+        @(posedge clk);
+        if (luma_valid && luma_ready !== 1'b1 && luma_cur != null)
+          held[luma_cur.sb.serial - sbs[0].serial]++;
+      end
+    join_none
+
+    // offer each superblock's luma once its source is complete
+    for (int k = 0; k < SPARSE_SUPERBLOCKS; k++) begin
+      while (!sbs[k].src_complete) @(posedge clk);
+      queue_luma(sbs[k]);
+    end
+    drain();
+    counting = 0;
+
+    foreach (sbs[k]) begin
+      longint first = -1;
+      longint last = -1;
+      int evaluations = sbs[k].areas.size() - 1;
+      foreach (sbs[k].areas[i]) begin
+        area_c a = sbs[k].areas[i];
+        if (!a.verdict_seen) continue;
+        if (first < 0 || a.verdict_cycle < first) first = a.verdict_cycle;
+        if (a.verdict_cycle > last) last = a.verdict_cycle;
+      end
+      if (sbs[k].area_verdicts_missing() > 0 || evaluations < 1 || last <= first) begin
+        fail($sformatf("superblock %0d: no window measured", k));
+      end else begin
+        int per = int'((last - first + evaluations - 1) / evaluations);
+        $display("sparse: superblock %0d, %0d cycles for %0d evaluations (%0.2f each), luma held back %0d cycles over %0d beats",
+                 k, last - first, evaluations, real'(last - first) / real'(evaluations), held[k], sbs[k].beats.size());
+        if (per > worst) worst = per;
+        measured++;
+      end
+    end
+    $display("sparse: %0d area and %0d node verdicts checked against the model", area_checks, node_checks);
+    if (measured == SPARSE_SUPERBLOCKS) begin
+      $display("FIGURE sparse_evaluation_cycles %0d", worst);
+      if (worst * lanes > 96)
+        fail($sformatf("%0d cycles per sparse evaluation at %0d lanes exceeds 96 / lanes", worst, lanes));
+    end
+  endtask
+
   task automatic run_source_ahead();
     sb_c sbs[4];
     walk.p_inter = 10;
@@ -2258,6 +2368,7 @@ module pce_tb;
       "config": run_config();
       "long_pred": run_long_pred();
       "source_ahead": run_source_ahead();
+      "sparse": run_sparse();
       "enable": run_enable();
       "crossing": run_crossing();
       "narrow_frame": run_narrow_frame();
