@@ -762,4 +762,8 @@ relaxed bound.
 
 With the lanes saturated, one 4x4 chroma evaluation (64 CfL candidates, and
 the intra candidates shared between the areas that cover its block) takes at
-most ``96 / LANES`` cycles on average over a full 16x16 node.
+most ``96 / LANES`` cycles on average over a full 16x16 node. On sparse
+nodes, where each 16x16 node holds one intra 8x8 area and no other area
+shares its chroma block, the present design takes 29 cycles an evaluation
+at four lanes and 17 at eight, against 24 and 12 (the plan, Latency and
+throughput); this miss is an open item as well.

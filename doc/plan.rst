@@ -234,6 +234,19 @@ and two 8x4 blocks) and 1,280 CfL candidates, 1,592 in all, or 199 cycles at
 eight lanes. That is 10 cycles an evaluation against the limit of
 ``96 / LANES`` = 12.
 
+A sparse 16x16 node, with one intra 8x8 area among its four 8x8 children,
+shares no chroma block between areas, so each evaluation carries its own 26
+intra candidates beside its 64 CfL candidates: 8 intra and 16 CfL lane cycles
+at four lanes, exactly ``96 / 4``. The scheduler loads the next area's
+operands only in the last CfL cycle of the current one, and it gives the CfL
+tail to background calls for a block that no area uses, so an evaluation
+takes 29 cycles at four lanes and 17 at eight (``make sparse-throughput``,
+``SPARSE_LANES=8`` for a copy of the top). Meeting the limit would take a
+second operand register in the scheduler, filled from the next open job
+while the current CfL runs, so that the CfL tail issues the next area's
+demand calls. That reaches exactly 24 and 12 cycles, with no margin, and has
+not been tried.
+
 Memories
 --------
 
@@ -399,7 +412,7 @@ and the chains are stitched by location after the first global placement:
 stage. SRAM chip enables are forced low while ``scan_en`` is 1. ``scan_en``
 gets its own buffer tree.
 
-The sign-off command's mutants check, in its default draw, leaves three
+The sign-off command's mutants check, in its default draw, leaves two
 survivors, which are not killed by any test:
 
 * ``ack_wait_low`` of the ring node held at 0 is equivalent at the clocks of
@@ -413,14 +426,6 @@ survivors, which are not killed by any test:
   clears the register. The two differ only with ``clk`` slower than about
   2.7 ns. The ``config`` run checks the rule that follows, that packets sent
   back to back are all served, 11 ring cycles apart.
-* ``seq_background`` held at 1 in the scheduler's pause term makes an
-  on-demand intra costing wait, after an inter area whose block was not yet
-  costed, while the next area's block is already costed. None of the 12
-  bench runs reaches that state, and a directed walk that does moves the
-  following verdicts by 4 cycles earlier to 14 cycles later, within the
-  latency that the design itself needs there. The specification gives no
-  cycle schedule that would tell the two apart, so the mutant remains a
-  survivor.
 * The table write's bank register loaded in every cycle, not only with a
   table write, differs only while a write waits for a cycle without a rate
   read of its bank. That wait lasts at most four cycles, and the bank field
