@@ -101,8 +101,9 @@ pins above the 40 ps clock transition that the grade script sets (up to
 47.8 ps at SS, on the net of ``clkbuf_11_1_0_clk``, which feeds three tree
 buffers and two SRAM clock feeders). The sign-off STA of the first pass,
 with its own extraction and the same constraints, read the same 47.8 ps
-there but did not report it against a limit; its electrical check judges
-clock pins against 60 ps. The miss of the plan's 40 ps is listed as
+there, with the same ``set_max_transition -clock_path 0.040`` in its
+effective constraints, but did not list those pins among its slew
+violators. The miss of the plan's 40 ps is listed as
 ``clock_transition``.
 
 Bench runs outside sign-off

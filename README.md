@@ -14,49 +14,42 @@ under a ten-year ageing grade.
 
 ## Status
 
-The current design is **not signed off**. Draws of the mutants check with
-other seeds (run [mutants-review](runs/mutants-review.rst)) led to bench
-changes that found two faults in the RTL that had been signed off: a
-left-edge chroma block could take the intra costs of an earlier costing
-after a first-column correction, and a node verdict was lost when two
-nodes ended back to back against a nearly full node queue. Both are fixed
-(6fcdba5 and 4dc40d7), and the layout of the fixed RTL, run
-[flow-l9](runs/flow-l9.rst), meets setup and hold at SS by the flow's own
-timing (+7.6 ps and +7.1 ps). On that layout the sign-off checks
-lock, size, design, bench, coverage, structure, equiv, placement,
-crossings, lvs, grid, gatesim, drc, parasitics, slack, corners, electrical,
-macros, rtl, power, ir, mutants, routing, exceptions, clocks, constrained,
-sdc and goals pass, with +12.5 ps of setup at SS and +7.1 ps of hold at FF
-in the functional mode. The record check fails there on 66,794 endpoints under exceptions against the 66,780 that
-run signoff-l7 recorded on the previous RTL: the 7 flip-flops that 6fcdba5
-added fall under the shift mode's two crossing exceptions. Those figures
-are now renewed in `runs/signoff.csv` by a run with `--record` (exceptions,
-clocks, constrained and sdc passed again); no record check has compared
-with the renewed file yet. A whole sign-off run of this layout was
-started and stopped after 41 minutes, because its pace on this machine put
-its end near eleven hours, past a working session (run
-[signoff-l9](runs/signoff-l9.rst)); the layout has no whole run yet, and
-only a whole run's SIGNOFF PASS signs it off.
-
-The previous layout, run [repair-l7](runs/repair-l7.rst) with the RTL of
-0184594, passed the full sign-off run [signoff-l7](runs/signoff-l7.rst)
-(SIGNOFF PASS in both modes at SS, TT and FF), but it carries both faults.
+The current design is **not signed off**. Its RTL (7dabb20 and the two
+changes before it) mends three faults of the RTL of run flow-l9: the
+lambda-weighted CfL rates stayed stale after a served rewrite of their bank
+while areas still waited, an intra call and a CfL start could be granted the
+lanes in the same cycle, and a rate bank write that met an area's first
+beat was served and acted inside the area. The bench has a test for each
+that fails on the RTL before its mend. Its layout, run
+[flow-l10](runs/flow-l10.rst), meets setup and hold at SS by the flow's own
+timing (+0.7 ps and +7.2 ps). In sign-off runs with `--only`, the checks
+lock, design, bench, coverage, mutants, rtl, size, structure, placement,
+equiv, crossings and lvs pass on it; the others have no verdict on it yet,
+and the table below still gives their figures on the layout of flow-l9.
+A whole sign-off run takes about eleven hours on this machine, longer than a
+working session, so the layout has no whole run, and only a whole run's
+SIGNOFF PASS signs it off.
 
 Open items are listed in `signoff/pending`. The latency run misses 48
-cycles on 10 of 40 seeds (run [latency-s40](runs/latency-s40.rst)): at four
-lanes a 16x8 or 8x16 area whose 8x4 or 4x8 block the lanes have not costed
-ahead needs 48 lane cycles in 46, and no order of the shared lanes cures
-it. The sign-off bench's figure of 47 cycles is measured after 24 idle
-cycles before each area, which the specification does not grant. Built
-with eight lanes, the requirement's own count, the same run misses its 32
-cycles on 3 of 40 seeds (33 to 37 cycles, run
-[latency-l8](runs/latency-l8.rst)), because the demand path starts late
-and the CfL start waits for the predictor to drain. The
-block is about twice its planned size, so utilization after placement and
-the scan chain length are over plan. The mutants check's default draw
-leaves three survivors, and draws with seeds 2 and 4 miss its bar at 25 of
-30; the plan's Test section and run mutants-review give the arguments for
-those that no test catches.
+cycles on 10 of 40 seeds (49 to 61 cycles, runs
+[latency-s40](runs/latency-s40.rst) and flow-l10): at four lanes a 16x8 or
+8x16 area whose 8x4 or 4x8 block the lanes have not costed ahead needs 48
+lane cycles in 46, and no order of the shared lanes cures it. The sign-off
+bench's figure of 47 cycles is measured after 24 idle cycles before each
+area, which the specification does not grant. Built with eight lanes, the
+requirement's own count, the same run misses its 32 cycles on 3 of 40 seeds
+(33 to 37 cycles, runs [latency-l8](runs/latency-l8.rst) and flow-l10),
+because the demand path starts late and the CfL start waits for the
+predictor to drain. On sparse 16x16 nodes, each with one intra 8x8 area, an
+evaluation takes 29 cycles at four lanes and 17 at eight against 24 and 12,
+because no other area shares its chroma block and the scheduler loads the
+next area's operands only at the end of the current one's CfL; the bench's
+throughput figure of 23 cycles is measured on full nodes. The block is about
+twice its planned size, so utilization after placement and the scan chain
+length are over plan. The mutants check's default draw leaves two
+survivors, and earlier draws with seeds 2 and 4 missed its bar at 25 of 30;
+the plan's Test section and run mutants-review give the arguments for those
+that no test catches.
 
 ## Targets and results
 
@@ -132,6 +125,20 @@ freeze:
   verdict, because the comparator delivers a verdict a cycle after it takes
   the end event, and the node queue had filled in between. The queue's
   ready now leaves room for that verdict (run mutants-review).
+* a5f36a2: after a disable served while areas of a bank waited, a later
+  served write of that bank's lambda or CfL rate rows left the cached
+  weighted CfL rates stale, and CfL areas were costed with the old rates
+  (the config run's rewrite test). The cache is now dropped on every served
+  rewrite of its bank.
+* 40464a9: a lambda, row or TABLE_VALID write decided in the three cycles
+  after the port took an area's first beat was served, and the area mixed
+  two lambdas (the bank_swap and enable runs' sweeps). The bank now counts
+  as in use from the cycle after that beat.
+* 7dabb20: a CfL start on the fast path could meet an intra call of a
+  demand costing left by an area that had turned inter, and the
+  scheduler's own lane assertion fired (the long_pred run's grant test).
+  Every costing now pauses while an area with a costed block waits to
+  start.
 
 The bench changed after the freeze to skip the ring's outputs before its
 first reset, which the gate-level runs from random starts needed (fa0d4dd),
@@ -155,6 +162,7 @@ on a planted fault (`make checks-bad`); CI runs both.
 | Scan shift through all 17 chains | `tests/scan`, the final netlist in the simulator | SI of two flops swapped |
 | No control output unknown after reset | `tests/reset_x`, the RTL in four states | checking from the first edge |
 | Utilization, keep-outs, pin sides, macros, chains, layers | `scripts/check_floorplan.py` | `tests/cases/floorplan_bad.json` |
+| Throughput on sparse 16x16 nodes | `make sparse-throughput`, the bench's sparse run for seeds 1 to 3 (`SPARSE_LANES=8` for a copy of the top with eight lanes) | none: it fails on the design itself (29 cycles against 24) |
 | Intra latency over random draws | `make latency-seeds`, the latency run for seeds 1 to 12 (`LATENCY_LANES=8` for a copy of the top with eight lanes) | none: it fails on the design itself (seeds 10 and 11) |
 
 The sign-off command's clock figures count one level's registers, so the
@@ -168,7 +176,8 @@ chain that keeps both would pass it, and it runs without cell delays.
 The latency sweep runs the bench in the simulator's own two-state build,
 whose random draws differ from those of the sign-off command's builds. It
 is not in CI, because it fails on two seeds (listed as
-`intra_latency_seeds`).
+`intra_latency_seeds`). Nor is the sparse throughput run, which fails on
+every seed (listed as `sparse_evaluation_cycles`).
 
 The design is flat, so timing across a hierarchy of hardened blocks does not
 apply to it.
@@ -215,6 +224,7 @@ out of memory.
 | `make early` | the early sign-off run on the placed DEF |
 | `make equiv-final` | equivalence of the final netlist with the RTL |
 | `make latency-seeds` | the bench's latency run over seeds 1 to 12 (`LATENCY_SEEDS=` for others, `LATENCY_LANES=` for another lane count) |
+| `make sparse-throughput` | the bench's sparse run over seeds 1 to 3, one evaluation every 96 / LANES cycles on sparse nodes (`SPARSE_LANES=` for another lane count) |
 
 `signoff run signoff/pce.toml -D build=FOLDER` judges a build in another
 folder. The flow pins its thread count (`THREADS`, 8 by default), since a
