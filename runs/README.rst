@@ -153,6 +153,28 @@ out fill.
      - 0
      - 283,836
      - 76.7%
+   * - `flow-l10 <flow-l10.rst>`_ (first pass)
+     - 9de0949
+     - 4
+     - GDS; stopped for a slew found by the sign-off STA
+     - +2.4
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 287,798
+     - 77.3%
+   * - `flow-l10 <flow-l10.rst>`_
+     - 92f5c65
+     - 4
+     - GDS, sign-off in parts
+     - +0.7
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 287,830
+     - 77.3%
    * - `place-x10a <place-x10.rst>`_
      - 48ef2f8 (one setting changed)
      - 4

@@ -1,5 +1,5 @@
 Layout of the mended RTL (flow-l10)
-===================================
+=====================================
 
 The RTL of 9de0949 mends three faults of the RTL of run flow-l9 (a5f36a2,
 40464a9 and 7dabb20): stale CfL rates after a served rewrite of their
@@ -50,23 +50,23 @@ pass's routed database (``build/l10x``) gave a final DEF, netlist and SPEF
 identical to the final pass's, and a GDS that differs only in its
 timestamps, so the sign-off runs on either judge the same layout.
 
-==================================  ======================  ======================
-Step                                flow-l9 (4dc40d7)       flow-l10 (9de0949)
-==================================  ======================  ======================
-Synthesized cells                   156,961                 155,472
-Flip-flops                          33,043                  33,077
-Placed setup at SS                  -22.4 ps, TNS -0.79 ns  -16.4 ps, TNS -0.32 ns
-Placed hold                         +18.2 ps                +17.0 ps
-Utilization after placement         74.5%                   74.6%
-Setup at global route               -9.7 ps, TNS -33.2 ps   -0.7 ps, TNS -1.0 ps
-Repaired on global routes           +7.6 ps, +6.0 ps        +6.9 ps, +6.0 ps
-Setup and hold, routed, extracted   +7.6 ps, +5.3 ps        +5.2 ps, +6.4 ps
-After the ECO                       +7.6 ps, +7.1 ps        +0.8 ps, +7.2 ps
-Markers of OpenROAD's route checker 258 on 162 nets         312 on 166 nets
-Final setup and hold at SS          +7.6 ps, +7.1 ps        +0.7 ps, +7.2 ps
-Final cells without fill            283,836                 287,830
-Final utilization                   76.7%                   77.3%
-==================================  ======================  ======================
+====================================  ======================  ======================
+Step                                  flow-l9 (4dc40d7)       flow-l10 (9de0949)
+====================================  ======================  ======================
+Synthesized cells                     156,961                 155,472
+Flip-flops                            33,043                  33,077
+Placed setup at SS                    -22.4 ps, TNS -0.79 ns  -16.4 ps, TNS -0.32 ns
+Placed hold                           +18.2 ps                +17.0 ps
+Utilization after placement           74.5%                   74.6%
+Setup at global route                 -9.7 ps, TNS -33.2 ps   -0.7 ps, TNS -1.0 ps
+Repaired on global routes             +7.6 ps, +6.0 ps        +6.9 ps, +6.0 ps
+Setup and hold, routed, extracted     +7.6 ps, +5.3 ps        +5.2 ps, +6.4 ps
+After the ECO                         +7.6 ps, +7.1 ps        +0.8 ps, +7.2 ps
+Markers of OpenROAD's route checker   258 on 162 nets         312 on 166 nets
+Final setup and hold at SS            +7.6 ps, +7.1 ps        +0.7 ps, +7.2 ps
+Final cells without fill              283,836                 287,830
+Final utilization                     76.7%                   77.3%
+====================================  ======================  ======================
 
 Global routing ended with 66 tracks of overflow on 66 gcell edges, and
 detailed routing with no violation. The ECO's extra buffers cost setup
