@@ -149,9 +149,12 @@ of the top-level testbench.
        give 49 to 61 cycles. No order of the shared lanes cures it (see the
        plan, Latency and throughput). At eight lanes the same run misses 32
        on 3 of 40 seeds (33 to 37 cycles): the demand path starts late and
-       the CfL start waits for the predictor to drain.
+       the CfL start waits for the predictor to drain. Throughput on sparse
+       nodes is measured apart from full ones and misses ``96 / LANES``: 29
+       cycles an evaluation at four lanes and 17 at eight.
      - ``test=latency``, and ``make latency-seeds`` (listed in
-       ``signoff/pending``), also with ``LATENCY_LANES=8`` (run latency-l8)
+       ``signoff/pending``), also with ``LATENCY_LANES=8`` (run latency-l8);
+       ``make sparse-throughput`` (listed), also with ``SPARSE_LANES=8``
    * - S4
      - Copying each superblock's right column into one edge register as it
        is written lets superblock 1's column overwrite superblock 0's before
