@@ -282,9 +282,9 @@ set eco_deadline           3600
 set eco_rounds             3
 set eco_route_time_limit   1800
 set eco_options            {}
-# Keep 5% of the slew and load limits in hand on routed wires, because the sign-off extraction
-# reads long nets a little slower than the flow's (60.7 ps against under 60 on a 143 um net)
-set eco_slew_margin        5
+# Keep 15% of the slew and load limits in hand on routed wires, because the sign-off extraction
+# read 13% more wire capacitance on a 143 um net than the flow's (60.1 ps against 53.3 ps)
+set eco_slew_margin        15
 set fill_cells             {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 set extraction_rules       $::env(PLATFORM_DIR)/rcx_patterns.rules
 
