@@ -175,6 +175,17 @@ out fill.
      - 0
      - 287,830
      - 77.3%
+   * - `signoff-l10 <signoff-l10.rst>`_
+     - 73c0e7d
+     - 4
+     - flow-l10's final layout; sign-off in parts, four timing checks not run
+     - +1.3 (sign-off, SS)
+     - 0.0
+     - +7.1 (sign-off, FF)
+     - 0
+     - 0
+     - 288,271
+     - 77.4%
    * - `place-x10a <place-x10.rst>`_
      - 48ef2f8 (one setting changed)
      - 4

@@ -2,18 +2,18 @@ name,figure,value
 pce,bench_evaluation_cycles,23
 pce,bench_intra_latency_cycles,47
 pce,bench_lanes,4
-pce,cell_area_um2,34589
+pce,cell_area_um2,34806.1
 pce,core_area_um2,57112.5
 pce,die_area_um2,59204.6
 pce,evaluation_lane_cycles,92
 pce,excepted_endpoints,66794
 pce,exceptions,13
-pce,hold_slack_ns,0.007457
+pce,hold_slack_ns,0.007129
 pce,intra_latency_fixed_cycles,15
 pce,max_delays_ns,10.689
 pce,period_ns,0.689
-pce,power_mw,205.077
-pce,setup_slack_ns,0.012087
-pce,synth_cells,154651
+pce,power_mw,204.191
+pce,setup_slack_ns,0.001253
+pce,synth_cells,155472
 pce,timed_endpoints,167819
-pce,wire_length_um,1.2152e+06
+pce,wire_length_um,1.2222e+06
