@@ -349,7 +349,10 @@ at x = 0.016 um) is reserved for the top level's frame-buffer bus and is
 blocked across the whole die. The routed design is held to the technology
 LEF's rules as OpenROAD's detailed-route checker reads them, which the
 sign-off routing check uses and which is stricter than the router's own
-check on line ends and short jogs. After the timing ECO the flow runs that
+check on line ends and short jogs. The timing ECO on the routed design keeps
+15% of the slew and load limits in hand, because the sign-off extraction
+reads more wire capacitance on some long nets than the flow's (13% more on a
+143 um net in run flow-l10). After the timing ECO the flow runs that
 checker and routes the nets it marks again (``make repair``), before fill.
 
 Power grid
