@@ -153,7 +153,16 @@ freeze:
 The bench changed after the freeze to skip the ring's outputs before its
 first reset, which the gate-level runs from random starts needed (fa0d4dd),
 to catch four mutants that had survived (485100b), and to catch the
-survivors of other draws of the mutants check (725412d and bc2bea2).
+survivors of other draws of the mutants check (725412d and bc2bea2). It
+gained a test for each of the three mends above (a5f36a2, 7dabb20, and
+3ebcffc for 40464a9) and the sparse run (4431ccc). Two of those tests are
+weaker than the faults they guard: the sweeps of rate bank writes judge row
+and TABLE_VALID writes only by their verdicts and by the lambda sweep's
+served-to-refused boundary, because the cycle in which the core decides a
+command is not visible at the ports, so a refusal window for rows one cycle
+late would pass; and the lane grant test meets the double grant at four
+lanes only, in one node of its walk, so a timing change elsewhere can move
+it out of reach.
 
 Coverage runs in CI with the bench and its mutants since the coverage
 build's latency run passes (run flow-l6).
