@@ -115,6 +115,24 @@ rests on their Liberty views alone, so power and drop are estimates.
    PASS  routing      6 of 6 items passed, 3272 s
    figures: wire_length_um=1.2222e+06
 
+Other draws
+-----------
+
+A second draw of DRC windows, ``--only drc --seed 2``, passed (3 of 3
+items, 125 other windows of 621, 90,194 markers in 13 rules that stock
+blocks break too, not judged). A draw of mutants with ``--seed 2`` on the
+RTL and bench of fe446f7 missed the bar of the whole design:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 876 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+Its survivors (#4, #7, #12, #14 and #15 of all, #108 and #109 of control)
+are the mutants of the same draw that run mutants-review argues equivalent,
+or equivalent at the port table's clocks, on the previous RTL; the draw of
+control mutants met its bar.
+
 Not run on this layout
 ----------------------
 

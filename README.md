@@ -52,9 +52,10 @@ throughput figure of 23 cycles is measured on full nodes. The block is about
 twice its planned size, so utilization after placement and the scan chain
 length are over plan. The flow's electrical report shows eight clock pins
 above the plan's 40 ps clock transition, up to 47.8 ps. The mutants check's
-default draw leaves two survivors, and earlier draws with seeds 2 and 4 missed its bar at 25 of 30;
-the plan's Test section and run mutants-review give the arguments for those
-that no test catches.
+default draw leaves two survivors, and a draw with seed 2 misses its bar at
+25 of 30 (run signoff-l10), as did draws with seeds 2 and 4 on the previous
+RTL; the plan's Test section and run mutants-review give the arguments for
+those that no test catches.
 
 ## Targets and results
 
@@ -96,11 +97,11 @@ from the flow and the own checks.
 | Electrical check (sign-off) | pass | pass, 13 of 13 items, after the routed repair's 15% slew margin | signoff-l10 |
 | LVS, grid, macros, placement, structure, crossings, equiv, gatesim, parasitics, corners, goals (sign-off) | pass | pass | signoff-l10 |
 | Exceptions, clocks, constrained endpoints, SDC (sign-off) | pass | not run on this layout; passed on flow-l9's, with the same constraints (3, 16, 19 and 23 items) | signoff-l9 |
-| DRC (sign-off) | pass | pass on one draw of 125 of the 621 windows | signoff-l10 |
+| DRC (sign-off) | pass | pass on two draws of 125 of the 621 windows (overlap not known) | signoff-l10 |
 | Equivalence of the final netlist with the RTL | equal | equal (eqcheck, and the sign-off equiv check) | flow-l10 |
 | Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 2,045 or 2,046, 1 of 356 (open); all shift correctly | flow-l10 |
 | Clock trunk on M6 and M7, reserved M7 tracks free | no violation | 0 violations | flow-l10 |
-| Mutation bars | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 in the default draw, 2 survivors; seeds 2 and 4 reached 25 of 30 on earlier RTL | signoff-l10, mutants-review |
+| Mutation bars | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 in the default draw, 2 survivors; 25 of 30 with seed 2 (seeds 2 and 4 on the previous RTL as well) | signoff-l10, mutants-review |
 | Line and branch coverage | 90% | 99.7% of lines, 99.3% of branches | signoff-l10 |
 
 ## RTL freeze
