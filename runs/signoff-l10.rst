@@ -129,9 +129,10 @@ RTL and bench of fe446f7 missed the bar of the whole design:
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
 
 Its survivors (#4, #7, #12, #14 and #15 of all, #108 and #109 of control)
-are the mutants of the same draw that run mutants-review argues equivalent,
-or equivalent at the port table's clocks, on the previous RTL; the draw of
-control mutants met its bar.
+are the changes of the same draw that run mutants-review argues equivalent,
+or equivalent at the port table's clocks, on the previous RTL (its #107 is
+#108 here); the draw of control mutants met its bar. No new test was
+written for them.
 
 Not run on this layout
 ----------------------
