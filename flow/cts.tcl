@@ -197,6 +197,69 @@ foreach buffer $macro_buffers {
   set_dont_touch [get_cells [$buffer getName]]
 }
 
+
+# Worst estimated slew on each clock net above a bound, with the net's driver
+proc clock_nets_above {bound} {
+  estimate_parasitics -placement
+  lassign [clock_nets] trunk leaf gated
+  set over {}
+  foreach net [concat $trunk $leaf $gated] {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $bound} {
+      lappend over [list $net $worst]
+    }
+  }
+  return $over
+}
+
+# Keep every clock net below the guard slew: a net above it gets the next larger buffer as its
+# driver, and its parent is measured again, until none is above. The SRAM clock feeders, hung
+# after the tree was balanced, load the tree nets that they tap, and several of them may share one.
+proc guard_clock_slews {} {
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set over [clock_nets_above $::clock_slew_guard]
+    if {![llength $over]} {
+      puts "cts: every clock net at or below $::clock_slew_guard ps, after $pass resizing passes"
+      return
+    }
+    foreach entry $over {
+      lassign $entry net worst
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "cts: clock net [$net getName] at [format %.1f $worst] ps has no cell driver"
+      }
+      set master [[$driver getMaster] getName]
+      if {![regexp {^BUF(x[0-9]+f?)_(.*)$} $master -> size suffix]} {
+        error "cts: clock net [$net getName] at [format %.1f $worst] ps is driven by $master, which is no buffer"
+      }
+      set at [lsearch -exact $::clock_buffer_sizes $size]
+      if {$at < 0 || $at + 1 >= [llength $::clock_buffer_sizes]} {
+        error "cts: clock net [$net getName] at [format %.1f $worst] ps has no buffer larger than $master"
+      }
+      set larger "BUF[lindex $::clock_buffer_sizes [expr {$at + 1}]]_$suffix"
+      puts [format "cts: clock net %-32s %5.1f ps, driver %s from %s to %s" [$net getName] $worst [$driver getName] $master $larger]
+      replace_cell [$driver getName] $larger
+    }
+  }
+  set over [clock_nets_above $::clock_slew_guard]
+  if {[llength $over]} {
+    error "cts: [llength $over] clock nets above $::clock_slew_guard ps after eight resizing passes"
+  }
+}
+
+guard_clock_slews
+
 # Report where each macro's clock landed against its launching flops
 foreach entry $macros {
   set inst [lindex $entry 0]
@@ -214,6 +277,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+guard_clock_slews
 
 # Legalize, then keep the trunk on its layers
 detailed_placement

@@ -131,6 +131,11 @@ set clock_cluster_diameter 30
 # Aim below the 40 ps limit at the registers, since routed leaves came out up to 15 ps slower than
 # estimated; an aim of 30 ps with 50 um nets left nine clock pins up to 1 ps over the limit
 set clock_sink_slew        28
+# Bound every clock net's estimated slew 15% below the 40 ps clock limit of the requirements, since
+# a tree net that took two or three SRAM clock feeders came out at 47.7 ps after routing; routed and
+# estimated slews of the trunk nets agreed within 1.5 ps on that layout
+set clock_slew_guard       34
+set clock_buffer_sizes     {x2 x3 x4 x5 x6f x8 x10 x12 x16f x24}
 set macro_clock_pin      clk
 set macro_clock_lead     40
 set macro_clock_reach    40.0
