@@ -400,7 +400,12 @@ The ``clk`` pin is at the south edge. The trunk, from the root to the last
 trunk buffers, routes on M6 and M7 only, and the leaf trees on M2 to M5.
 Each SRAM is clocked from a point of the register tree about 40 ps earlier
 than the flip-flops that launch into it, which covers the macros' 50 ps hold
-requirement and shortens the read paths. Lanes, the CfL builder, the intra
+requirement and shortens the read paths. The tree stage holds every clock
+net's estimated slew at SS to 34 ps, 15% under the requirements' 40 ps
+clock transition, so that routing and the sign-off extraction leave it under
+the limit: once the SRAMs are hung, and again after the stage's timing
+repair, a net above 34 ps gets the next larger buffer as its driver, and the
+stage stops the flow if a net cannot be brought under. Lanes, the CfL builder, the intra
 predictor and the source writer sit behind clock gates whose test enable is
 ``scan_en``.
 
