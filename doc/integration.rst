@@ -84,8 +84,8 @@ frame-buffer bus, which crosses the block north to south. The block's
 supplies are its M8 and M9 straps, with the M9 straps as pins. The top level
 must feed them so that its own static drop and the block's add up to no more
 than 3% of the supply on each rail. Fed at its M9 pins with ideal supplies, the
-block's own worst static drop at 204 mW is 5.65 mV (0.81%) on VDD and
-3.97 mV (0.57%) on VSS of the 0.7 V supply (run signoff-l10, an estimate,
+block's own worst static drop at 204 mW is 5.58 mV (0.80%) on VDD and
+3.96 mV (0.57%) on VSS of the 0.7 V supply (run signoff-l11, an estimate,
 since the SRAMs' power comes from their Liberty views alone).
 
 Scan

@@ -186,6 +186,28 @@ out fill.
      - 0
      - 288,271
      - 77.4%
+   * - `flow-l11 <flow-l11.rst>`_
+     - aa999c4
+     - 4
+     - GDS, from flow-l10's placement; clock slews bound at the tree stage
+     - +6.1
+     - 0.0
+     - +7.9
+     - 0
+     - 0
+     - 287,232
+     - 77.1%
+   * - `signoff-l11 <signoff-l11.rst>`_
+     - aa999c4
+     - 4
+     - flow-l11's final layout; every check in runs with ``--only``, no whole run
+     - +3.5 (sign-off, SS)
+     - 0.0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 287,232
+     - 77.1%
    * - `place-x10a <place-x10.rst>`_
      - 48ef2f8 (one setting changed)
      - 4

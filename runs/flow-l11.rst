@@ -136,3 +136,24 @@ same ``-o`` options. Every planted fault failed as it must.
    slvt_share: SLVT share 18.35% (limit 25%)
    scan: PASS all 17 chains
    reset_x: PASS
+
+CI trial
+--------
+
+``.ci/run`` in a clean clone of a0d5a57 (the flow of aa999c4 and this
+record), with an empty environment and a HOME that does not exist, beside
+the sign-off runs: every step passed, in about 23 minutes at 4 threads.
+Its final DEF, netlist and SPEF are byte for byte those of ``build/l11``,
+so the final layout is what ``make`` builds from the committed files, from
+synthesis on.
+
+.. code-block:: text
+
+   ci: final passed
+   ci: check-floorplan-bad passed
+   ci: checks passed
+   ci: checks-bad passed
+   ci: early passed
+   ci: equiv-final passed
+   ci: function passed
+   ci: every step passed

@@ -10,7 +10,7 @@ the partition at every node of the tree and reports the decisions. It is one
 flat ASAP7 block with 15 SRAM macros, targeted at 1.45 GHz at the slow corner
 under a ten-year ageing grade.
 
-![final layout](runs/img/flow-l10.png)
+![final layout](runs/img/flow-l11.png)
 
 ## Status
 
@@ -21,18 +21,26 @@ while areas still waited, an intra call and a CfL start could be granted the
 lanes in the same cycle, and a rate bank write that met an area's first
 beat was served and acted inside the area. The bench has a test for each
 that fails on the RTL before its mend. Its layout, run
-[flow-l10](runs/flow-l10.rst), meets setup and hold at SS by the flow's own
-timing (+1.0 ps and +7.2 ps). In sign-off runs with `--only` (run
-[signoff-l10](runs/signoff-l10.rst)), the checks lock, design, bench,
-coverage, mutants, rtl, size, structure, placement, equiv, crossings,
-gatesim, lvs, grid, drc, macros, electrical, parasitics, slack, corners,
-goals, power, ir and routing pass on it, with +1.3 ps of setup at SS and
-+7.1 ps of hold at FF in the functional mode. The checks exceptions,
-clocks, constrained and sdc have not run on this layout; they passed on
-the layout of flow-l9, whose constraints are the same. The record check
-has not compared this layout's figures. A whole sign-off run takes about
-eleven hours on this machine, longer than a working session, so the layout
-has no whole run, and only a whole run's SIGNOFF PASS signs it off.
+[flow-l11](runs/flow-l11.rst), holds every clock pin under the
+requirements' 40 ps clock transition at SS (36.1 ps at worst on the
+sign-off extraction), since the clock tree stage bounds each clock net's
+estimated slew at 34 ps, and meets setup and hold at SS by the flow's own
+timing (+6.1 ps and +7.9 ps). In sign-off runs with `--only` (run
+[signoff-l11](runs/signoff-l11.rst)), every check of the
+command ran on this layout: lock, design, bench, coverage, mutants, goals,
+size, structure, placement, equiv, crossings, gatesim, rtl, lvs, grid, drc,
+macros, routing, power, ir, parasitics, slack, corners, electrical,
+exceptions, clocks, constrained and sdc pass, with +3.5 ps of setup at SS
+and +7.8 ps of hold at FF in the functional mode; frozen, antenna, rebuilt,
+levels and faults have nothing to judge. The record check fails on one
+figure: 66,862 endpoints lie under exceptions against 66,794 recorded on the
+layout of flow-l9: the shift mode's two crossing lines between the clocks
+each cover the scan-enable pins of the 34 flip-flops that the mends added,
+and no exception line changed. The recorded figure is that of flow-l9,
+since no run with `--record` has timed the exceptions since.
+A whole sign-off run takes about eleven hours on this machine, longer than
+a working session, so the layout has no whole run, and only a whole run's
+SIGNOFF PASS signs it off.
 
 Open items are listed in `signoff/pending`. The latency run misses 48
 cycles on 10 of 40 seeds (49 to 61 cycles, runs
@@ -50,59 +58,59 @@ because no other area shares its chroma block and the scheduler loads the
 next area's operands only at the end of the current one's CfL; the bench's
 throughput figure of 23 cycles is measured on full nodes. The block is about
 twice its planned size, so utilization after placement and the scan chain
-length are over plan. The flow's electrical report shows eight clock pins
-above the plan's 40 ps clock transition, up to 47.8 ps. The mutants check's
+length are over plan. The mutants check's
 default draw leaves two survivors, and a draw with seed 2 misses its bar at
-25 of 30 (run signoff-l10), as did draws with seeds 2 and 4 on the previous
-RTL; the plan's Test section and run mutants-review give the arguments for
+25 of 30 (run signoff-l10, on the same RTL and bench), as did draws with
+seeds 2 and 4 on the previous RTL; the plan's Test section and run mutants-review give the arguments for
 those that no test catches.
 
 ## Targets and results
 
-Each figure names the run that made it. `flow-l10` is the layout of the
-current RTL (9de0949) with the current flow (73c0e7d), with the own checks,
-and `signoff-l10` holds the sign-off checks run on it. `signoff-l9` holds
-the sign-off checks of the previous layout, for those not yet run on the
-current one. Sign-off figures come from the sign-off command, the others
-from the flow and the own checks.
+Each figure names the run that made it. `flow-l11` is the layout of the
+current RTL (9de0949) with the current flow (aa999c4), with the own checks,
+and `signoff-l11` holds the sign-off checks run on it. `flow-l10` holds the
+placement that flow-l11 keeps, and the bench runs outside sign-off on the
+same RTL. Sign-off figures come from the sign-off command, the others from
+the flow and the own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | +1.3 ps / +112.0 ps / +152.6 ps | signoff-l10 |
-| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +16.9 / +11.7 / +7.1 ps | signoff-l10 |
-| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +3.66 / +4.48 / +4.87 ns | signoff-l10 |
-| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | +16.9 / +11.7 / +7.1 ps | signoff-l10 |
-| Setup and hold at SS, flow's own timing, final | >= 0 | +1.0 ps, +7.2 ps | flow-l10 |
-| Setup after placement | -35 ps or better | -16.4 ps, TNS -0.32 ns | flow-l10 |
+| Setup, functional mode, SS / TT / FF (sign-off) | >= 0 | +3.5 ps / +112.4 ps / +152.0 ps | signoff-l11 |
+| Hold, functional mode, SS / TT / FF (sign-off) | >= 0 | +18.0 / +13.9 / +7.8 ps | signoff-l11 |
+| Setup, shift mode, SS / TT / FF (sign-off) | >= 0 | +3.74 / +4.54 / +4.91 ns | signoff-l11 |
+| Hold, shift mode, SS / TT / FF (sign-off) | >= 0 | +18.0 / +13.9 / +7.8 ps | signoff-l11 |
+| Setup and hold at SS, flow's own timing, final | >= 0 | +6.1 ps, +7.9 ps | flow-l11 |
+| Setup after placement | -35 ps or better | -16.4 ps, TNS -0.32 ns | flow-l10 (the placement of flow-l11) |
 | Lanes | 4 to 10, nearest 80,000 cells | 4 | ci-l4 |
-| Synthesized cells (planned about 80,000) | 160,000 limit in the lock | 155,472 | flow-l10 |
-| Final cells, without fill | | 288,271 | flow-l10 |
-| Cycles per 4x4 evaluation x lanes, full 16x16 nodes | <= 96 | 23 x 4 = 92 | signoff-l10 |
+| Synthesized cells (planned about 80,000) | 160,000 limit in the lock | 155,472 | flow-l10, signoff-l11 |
+| Final cells, without fill | | 287,232 | flow-l11 |
+| Cycles per 4x4 evaluation x lanes, full 16x16 nodes | <= 96 | 23 x 4 = 92 | signoff-l11 |
 | Cycles per 4x4 evaluation x lanes, sparse 16x16 nodes | <= 96 | 29 x 4 = 116 (open); 17 x 8 = 136 in a copy of the top with eight lanes | flow-l10 |
-| Intra latency minus 128 / lanes | <= 16 | 47 - 32 = 15 on the bench's seed and the coverage build; up to 61 - 32 on 10 of 40 seeds (open) | signoff-l10, flow-l10 |
+| Intra latency minus 128 / lanes | <= 16 | 47 - 32 = 15 on the bench's seed and the coverage build; up to 61 - 32 on 10 of 40 seeds (open) | signoff-l11, flow-l10 |
 | Intra latency at eight lanes (a copy of the top) | <= 32 | 31 on 37 of 40 seeds; 33, 36 and 37 on the others (open) | flow-l10 |
 | Utilization at floorplan | 60% | 59.3% | flow-l6 |
-| Utilization after placement | 55 to 68% | 74.6% (open); 77.4% final | flow-l10 |
+| Utilization after placement | 55 to 68% | 74.6% (open); 77.1% final | flow-l10, flow-l11 |
 | Outline | 1.2:1 | 261.79 x 218.16 um core, 266.11 x 222.48 um die | flow-l6 |
-| SLVT share | <= 25% | 17.88% of 281,244 cells | flow-l10 |
-| Clock skew, slow corner, flops | | clk 13.9 ps free, 10.2 ps gated; ring_clk 1.8 ps | flow-l10 |
-| Clock insertion, slow corner | | clk 376 ps mean, ring_clk 242 ps | flow-l10 |
-| Clock transition, the plan's own limit | <= 40 ps | up to 47.8 ps at 8 clock pins by the flow's report (open) | flow-l10 |
-| Static IR drop, each rail (sign-off) | <= 3% | VDD 5.65 mV (0.81%), VSS 3.97 mV (0.57%), an estimate | signoff-l10 |
-| Power, workload run at TT (sign-off) | | 204.2 mW, an estimate | signoff-l10 |
-| Router violations | 0 | 0 | flow-l10 |
-| Markers of OpenROAD's route checker | 0 | 312 on the ECO's design, their 166 nets routed again (raw, the checker's tile edges included) | flow-l10 |
-| Routing check (sign-off) | pass | pass, 6 of 6 items; wire length 1,222,200 um | signoff-l10 |
-| rtl check (sign-off) | pass | pass, 7 of 7 items; 2,768 of 101,342 compare points rest on 20,000 random cycles | signoff-l10 |
-| Electrical check (sign-off) | pass | pass, 13 of 13 items, after the routed repair's 15% slew margin | signoff-l10 |
-| LVS, grid, macros, placement, structure, crossings, equiv, gatesim, parasitics, corners, goals (sign-off) | pass | pass | signoff-l10 |
-| Exceptions, clocks, constrained endpoints, SDC (sign-off) | pass | not run on this layout; passed on flow-l9's, with the same constraints (3, 16, 19 and 23 items) | signoff-l9 |
-| DRC (sign-off) | pass | pass on two draws of 125 of the 621 windows (overlap not known) | signoff-l10 |
-| Equivalence of the final netlist with the RTL | equal | equal (eqcheck, and the sign-off equiv check) | flow-l10 |
-| Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 2,045 or 2,046, 1 of 356 (open); all shift correctly | flow-l10 |
-| Clock trunk on M6 and M7, reserved M7 tracks free | no violation | 0 violations | flow-l10 |
-| Mutation bars | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 in the default draw, 2 survivors; 25 of 30 with seed 2 (seeds 2 and 4 on the previous RTL as well) | signoff-l10, mutants-review |
-| Line and branch coverage | 90% | 99.7% of lines, 99.3% of branches | signoff-l10 |
+| SLVT share | <= 25% | 18.35% of 280,205 cells | flow-l11 |
+| Clock skew, slow corner, flops | | clk 27.0 ps free, 13.5 ps gated; ring_clk 1.8 ps | flow-l11 |
+| Clock insertion, slow corner | | clk 374 ps mean, ring_clk 242 ps | flow-l11 |
+| Clock transition at SS, the requirements' limit | <= 40 ps | 36.1 ps at worst on the sign-off extraction (`clkbuf_leaf_120_clk/A`), 35.6 ps on the flow's; no clock pin above 40 ps | flow-l11, signoff-l11 |
+| Static IR drop, each rail (sign-off) | <= 3% | VDD 5.58 mV (0.80%), VSS 3.96 mV (0.57%), an estimate | signoff-l11 |
+| Power, workload run at TT (sign-off) | | 204.1 mW, an estimate | signoff-l11 |
+| Router violations | 0 | 0 | flow-l11 |
+| Markers of OpenROAD's route checker | 0 | 367 on the ECO's design, their 199 nets routed again (raw, the checker's tile edges included) | flow-l11 |
+| Routing check (sign-off) | pass | pass, 6 of 6 items; wire length 1,216,500 um | signoff-l11 |
+| rtl check (sign-off) | pass | pass, 7 of 7 items; 2,750 of 101,342 compare points rest on 20,000 random cycles | signoff-l11 |
+| Electrical check (sign-off) | pass | pass, 13 of 13 items | signoff-l11 |
+| LVS, grid, macros, placement, structure, crossings, equiv, gatesim, parasitics, corners, goals, power, ir, record (sign-off) | pass | pass | signoff-l11 |
+| Exceptions, clocks, constrained endpoints, SDC (sign-off) | pass | pass, 3, 16, 19 and 23 items; clock-pin slew at TT 27.8 ps against 60 | signoff-l11 |
+| DRC (sign-off) | pass | pass on two draws of 125 of the 621 windows (overlap not known) | signoff-l11 |
+| Equivalence of the final netlist with the RTL | equal | equal (eqcheck, and the sign-off equiv check) | flow-l11, signoff-l11 |
+| Scan chains | 16 on clk of about 1,000, 1 on ring_clk | 16 of 2,045 or 2,046, 1 of 356 (open); all shift correctly | flow-l11 |
+| Clock trunk on M6 and M7, reserved M7 tracks free | no violation | 0 violations | flow-l11 |
+| Mutation bars | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 in the default draw, 2 survivors; 25 of 30 with seed 2 (seeds 2 and 4 on the previous RTL as well) | signoff-l11, signoff-l10, mutants-review |
+| Line and branch coverage | 90% | 99.7% of lines, 99.3% of branches | signoff-l11 |
+| Record of figures (sign-off) | as in `runs/signoff.csv`, most within 2% | 17 of 18 figures within; excepted endpoints 66,862 against 66,794 recorded on flow-l9 (open) | signoff-l11 |
 
 ## RTL freeze
 
@@ -217,8 +225,8 @@ The test command, which CI runs through `.ci/run`, is:
 It takes the flow at full size to the final layout, and runs the bench,
 its coverage and its mutants, the early sign-off run on the placed DEF, the flow's own slack
 of the placed and final designs, the equivalence of the final netlist with
-the RTL, and the own checks with their planted faults; it took about 39 minutes
-at 4 threads in run flow-l10. The routing and repair stages
+the RTL, and the own checks with their planted faults; it took about 23 minutes
+at 4 threads in the CI trial of run flow-l11. The routing and repair stages
 stop on any marker that the router leaves and on open or dangling wires,
 and the final stage on an illegal placement and on a supply that is not in
 one piece. A check that fails and is not listed in `signoff/pending` fails
@@ -246,6 +254,10 @@ lost a routing check to it.
 | `make equiv-final` | equivalence of the final netlist with the RTL |
 | `make latency-seeds` | the bench's latency run over seeds 1 to 12 (`LATENCY_SEEDS=` for others, `LATENCY_LANES=` for another lane count) |
 | `make sparse-throughput` | the bench's sparse run over seeds 1 to 3, one evaluation every 96 / LANES cycles on sparse nodes (`SPARSE_LANES=` for another lane count) |
+
+`scripts/clock_slews.tcl` reports the slew at SS on every clock pin, on
+the flow's extraction of a final design or on a sign-off run's (its header
+gives the variables); run flow-l11 used it for the clock transition row.
 
 `signoff run signoff/pce.toml -D build=FOLDER` judges a build in another
 folder. The flow pins its thread count (`THREADS`, 8 by default), since a
