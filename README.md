@@ -102,7 +102,7 @@ the flow and the own checks.
 | Routing check (sign-off) | pass | pass, 6 of 6 items; wire length 1,216,500 um | signoff-l11 |
 | rtl check (sign-off) | pass | pass, 7 of 7 items; 2,750 of 101,342 compare points rest on 20,000 random cycles | signoff-l11 |
 | Electrical check (sign-off) | pass | pass, 13 of 13 items | signoff-l11 |
-| LVS, grid, macros, placement, structure, crossings, equiv, gatesim, parasitics, corners, goals, power, ir, record (sign-off) | pass | pass | signoff-l11 |
+| LVS, grid, macros, placement, structure, crossings, equiv, gatesim, parasitics, corners, goals, power, ir (sign-off) | pass | pass | signoff-l11 |
 | Exceptions, clocks, constrained endpoints, SDC (sign-off) | pass | pass, 3, 16, 19 and 23 items; clock-pin slew at TT 27.8 ps against 60 | signoff-l11 |
 | DRC (sign-off) | pass | pass on two draws of 125 of the 621 windows (overlap not known) | signoff-l11 |
 | Equivalence of the final netlist with the RTL | equal | equal (eqcheck, and the sign-off equiv check) | flow-l11, signoff-l11 |
