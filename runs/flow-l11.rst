@@ -26,9 +26,9 @@ input loads its tap by 2.3 fF:
 
 The tree stage had let both nets out; neither the routed repair nor the ECO
 changes clock nets. Estimated and routed slews of the trunk nets agreed
-within 1.5 ps on that layout, and 29 clock nets lay between 34 and 38 ps
-when estimated, so a bound under the limit at the tree stage holds after
-routing.
+within 1.5 ps on that layout, and 27 more clock nets lay between 34 and
+38 ps when estimated, so a bound under the limit at the tree stage holds
+after routing.
 
 Run
 ---
@@ -36,7 +36,8 @@ Run
 ``make BUILD=build/l11 THREADS=4 gds`` from a clean worktree of aa999c4,
 on copies of flow-l10's synthesis, floorplan, scan, power grid and
 placement (``-o`` on those stages' outputs, since their inputs have not
-changed; the placed DEF is flow-l10's byte for byte), in about 25 minutes.
+changed; the CI trial below rebuilt them from synthesis and came to the
+same final design), in about 25 minutes.
 
 The tree stage resized 35 drivers: 32 when the SRAMs were hung, in two
 passes (``clknet_11_1_0_clk`` went from BUFx4 to BUFx5 to BUFx6f, and
