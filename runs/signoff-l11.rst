@@ -178,8 +178,29 @@ An OpenROAD session on this run's extraction, with the effective
 constraints of its shift timing at SS, finds a path from ``ring_clk`` in the
 max delay group at the scan-enable pin (SE) of each of these 34 flip-flops
 and at no other of their inputs, as the 14 of run signoff-l9 were. No
-exception line changed. The recorded figure is flow-l9's, since no run with
+exception line changed. The recorded figure was flow-l9's, since no run with
 ``--record`` had timed the exceptions since.
+
+Renewing the exceptions' figures
+--------------------------------
+
+``--only exceptions,constrained --record`` (``--out
+build/so-l11-except-record``), from a clean worktree of aa999c4 on the same
+layout, from 18:41 to 21:12:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 9009 s
+   PASS  constrained  19 of 19 items passed, 9009 s
+   N/A   record       4 figures were written to runs/signoff.csv, not compared
+   figures: timed_endpoints=1.6799e+05 exceptions=13 excepted_endpoints=66862 max_delays_ns=10.689
+
+``runs/signoff.csv`` now holds excepted_endpoints 66,862 and
+timed_endpoints 167,989 of this layout; the other figures are unchanged.
+No record check has compared this layout with the renewed figures: that
+needs another run of the exceptions' timing audits, about two and a half
+hours, which did not fit the working session. The item stays listed in
+``signoff/pending``.
 
 ``--only frozen,antenna,rebuilt,levels,faults,record``:
 

@@ -6,7 +6,7 @@ pce,cell_area_um2,34806.1
 pce,core_area_um2,57112.5
 pce,die_area_um2,59204.6
 pce,evaluation_lane_cycles,92
-pce,excepted_endpoints,66794
+pce,excepted_endpoints,66862
 pce,exceptions,13
 pce,hold_slack_ns,0.007129
 pce,intra_latency_fixed_cycles,15
@@ -15,5 +15,5 @@ pce,period_ns,0.689
 pce,power_mw,204.191
 pce,setup_slack_ns,0.001253
 pce,synth_cells,155472
-pce,timed_endpoints,167819
+pce,timed_endpoints,167989
 pce,wire_length_um,1.2222e+06
