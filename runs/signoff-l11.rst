@@ -7,8 +7,10 @@ side by side, each from a clean worktree of aa999c4 with ``-D
 build=build/l11`` and an ``--out`` folder of its own, and without
 ``--record``, so that the record check in each run compared that run's
 figures with ``runs/signoff.csv``. Together the runs cover every check of
-the command. A whole run was not started: at about eleven hours on this
-machine it does not fit a working session.
+the command. Later runs, at the end of this record, renewed the file's
+figures from this layout with ``--record`` and compared them without it.
+A whole run was not started: at about eleven hours on this machine it
+does not fit a working session.
 
 RTL and bench
 -------------
@@ -181,26 +183,8 @@ and at no other of their inputs, as the 14 of run signoff-l9 were. No
 exception line changed. The recorded figure was flow-l9's, since no run with
 ``--record`` had timed the exceptions since.
 
-Renewing the exceptions' figures
---------------------------------
-
-``--only exceptions,constrained --record`` (``--out
-build/so-l11-except-record``), from a clean worktree of aa999c4 on the same
-layout, from 18:41 to 21:12:
-
-.. code-block:: text
-
-   PASS  exceptions   3 of 3 items passed, 9009 s
-   PASS  constrained  19 of 19 items passed, 9009 s
-   N/A   record       4 figures were written to runs/signoff.csv, not compared
-   figures: timed_endpoints=1.6799e+05 exceptions=13 excepted_endpoints=66862 max_delays_ns=10.689
-
-``runs/signoff.csv`` now holds excepted_endpoints 66,862 and
-timed_endpoints 167,989 of this layout; the other figures are unchanged.
-No record check has compared this layout with the renewed figures: that
-needs another run of the exceptions' timing audits, about two and a half
-hours, which did not fit the working session. The item stays listed in
-``signoff/pending``.
+Checks with nothing to judge
+----------------------------
 
 ``--only frozen,antenna,rebuilt,levels,faults,record``:
 
@@ -215,5 +199,125 @@ hours, which did not fit the working session. The item stays listed in
            error run: the checks that ran gave no figure
 
 The record check's error in two of these runs is the command's answer to a
-run whose other checks give no figure; it judged nothing. Every figure of
-the layout was compared in the runs that made it.
+run whose other checks give no figure; it judged nothing. In these first
+runs every figure of the layout was compared, in the run that made it,
+with the figures then recorded.
+
+Renewing the exceptions' figures
+--------------------------------
+
+``--only exceptions,constrained --record`` (``--out
+build/so-l11-except-record``), from a clean worktree of aa999c4 on the same
+layout, from 18:41 to 21:12:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 9009 s
+   PASS  constrained  19 of 19 items passed, 9009 s
+   N/A   record       4 figures were written to runs/signoff.csv, not compared
+   figures: timed_endpoints=1.6799e+05 exceptions=13 excepted_endpoints=66862 max_delays_ns=10.689
+
+``runs/signoff.csv`` then held excepted_endpoints 66,862 and
+timed_endpoints 167,989 of this layout, and the figures of flow-l10's
+layout besides.
+
+Record with the renewed exceptions' figures
+-------------------------------------------
+
+``--only parasitics,slack,corners,electrical,exceptions,clocks,constrained,sdc,record``
+without ``--record`` (``--out build/so-l11-record``), from a clean worktree
+of 1d20c6e on the same layout, from 22:12 to 00:56:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2483 s
+   PASS  parasitics   3 of 3 items passed, 2486 s
+   PASS  slack        36 of 36 items passed, 2490 s
+   PASS  corners      11 of 11 items passed, 2490 s
+   PASS  exceptions   3 of 3 items passed, 9830 s
+   PASS  clocks       16 of 16 items passed, 9831 s
+   PASS  constrained  19 of 19 items passed, 9832 s
+   PASS  sdc          23 of 23 items passed, 9832 s
+   FAIL  record       8 of 9 items passed, 0 s
+           fail pending/excepted_endpoints: nothing fails under the pending row pce:record:excepted_endpoints: remove the row
+   figures: period_ns=0.689 setup_slack_ns=0.003534 hold_slack_ns=0.007769 timed_endpoints=1.6799e+05 exceptions=13 excepted_endpoints=66862 max_delays_ns=10.689
+
+The record items, from the run's ``report.json``:
+
+.. code-block:: text
+
+   excepted_endpoints  66862, recorded as 66862 (within 0.02)
+   exceptions          13, recorded as 13 (within 0.02)
+   hold_slack_ns       0.007769, recorded as 0.007129 (within 0.0138)
+   max_delays_ns       10.689, recorded as 10.689 (within 0.214)
+   period_ns           0.689, recorded as 0.689 (within 0.0138)
+   setup_slack_ns      0.003534, recorded as 0.001253 (within 0.0138)
+   timed_endpoints     1.6799e+05, recorded as 1.6799e+05 (within 3.36e+03)
+
+Every figure passed. The one failed item was the pending row on
+excepted_endpoints, which nothing failed under; the row left
+``signoff/pending`` (5eecfb1). The figures of this run equal those of the
+timing run above.
+
+Renewing the other figures
+--------------------------
+
+Three runs with ``--record`` on the same layout, one after the other in
+one worktree of 1d20c6e (clean before the first), beside the run above,
+renewed the figures that still came from
+flow-l10's layout (``--out build/so-l11-renew``, ``so-l11-renew2`` and
+``so-l11-renew3``):
+
+.. code-block:: text
+
+   --only design,bench,goals,size,structure,routing,power,record --record
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  design       14 of 14 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 92 s
+   PASS  bench        16 of 16 items passed, 396 s
+   PASS  power        4 of 4 items passed, 1188 s
+   PASS  routing      6 of 6 items passed, 2557 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_lanes=4 bench_evaluation_cycles=23 bench_intra_latency_cycles=47 synth_cells=1.5547e+05 wire_length_um=1.2165e+06 power_mw=204.05 evaluation_lane_cycles=92 intra_latency_fixed_cycles=15
+
+   --only placement,record --record
+   PASS  placement    4 of 4 items passed, 68 s
+   figures: die_area_um2=59205 core_area_um2=57113 cell_area_um2=34652
+
+   --only slack,record --record
+   PASS  slack        36 of 36 items passed, 2727 s
+   figures: period_ns=0.689 setup_slack_ns=0.003534 hold_slack_ns=0.007769
+
+Each run's record check wrote its figures and failed on the same pending
+row only. Five figures changed (573d1e3): cell area 34,652.3 um2 (was
+34,806.1), power 204.049 mW (204.191), wire length 1,216,540 um
+(1,222,200), setup slack 3.534 ps (1.253) and hold slack 7.769 ps (7.129);
+the others were equal. ``runs/signoff.csv`` now holds the figures of
+flow-l11's layout alone.
+
+Record of every figure
+----------------------
+
+``--only design,bench,goals,size,structure,placement,routing,power,slack,record``
+without ``--record`` (``--out build/so-l11-compare``), from a clean worktree
+of 5eecfb1 on the same layout, from 01:01 to 02:25:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 89 s
+   PASS  placement    4 of 4 items passed, 213 s
+   PASS  bench        16 of 16 items passed, 381 s
+   PASS  power        4 of 4 items passed, 3149 s
+   PASS  slack        36 of 36 items passed, 3564 s
+   PASS  routing      6 of 6 items passed, 5014 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_lanes=4 bench_evaluation_cycles=23 bench_intra_latency_cycles=47 synth_cells=1.5547e+05 die_area_um2=59205 core_area_um2=57113 cell_area_um2=34652 wire_length_um=1.2165e+06 power_mw=204.05 period_ns=0.689 setup_slack_ns=0.003534 hold_slack_ns=0.007769 evaluation_lane_cycles=92 intra_latency_fixed_cycles=15
+
+Each of the fourteen figures equalled the renewed one, within the
+record's rounding. With the timing run above, which compared the
+exceptions' four figures and the three of slack, the record check has
+compared every figure of ``runs/signoff.csv`` with this layout and passed;
+no record item is open.
