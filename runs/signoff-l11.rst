@@ -321,3 +321,13 @@ record's rounding. With the timing run above, which compared the
 exceptions' four figures and the three of slack, the record check has
 compared every figure of ``runs/signoff.csv`` with this layout and passed;
 no record item is open.
+
+CI trial
+--------
+
+``.ci/run`` in a clean clone of ed070aa (the renewed figures and the
+shortened ``signoff/pending``), with an empty environment and a HOME that
+does not exist: every step passed, in about 18 minutes at 4 threads
+(``ci: every step passed``), with the listed chain-length misses printed
+by the floorplan check. Its final DEF, netlist and SPEF are byte for byte
+those of ``build/l11``.
